@@ -61,11 +61,14 @@ The clock enters at the southwest ``clk`` pin. A trunk of SLVT buffers
 (``BUFx16f``), one every 220 um, runs north in the west margin to the middle of the
 spine, east to the die's centre, and from there as an H-tree along the spine to the
 four column taps; each tap drives the clock pins of the two partitions above and
-below it. Its runs between buffers are routed at double width and spacing on M5 to
-M7 (non-default rule ``CLK2W``); the nets that end on the partitions' pins and the
-clock pin's net keep the default width, since a pin leaves no room for the rule.
-Every clock net at the top is held to M5 to M7, and the flow estimates clock wires as
-M6 wires of the default width, so the trunk comes out faster than its estimate.
+below it. Its runs between buffers are routed at the default width and double spacing
+on M5 to M7 (non-default rule ``CLK2S``); the nets that end on the partitions' pins
+and the clock pin's net keep the default rule, since a pin leaves no room for it.
+A double width is no legal wire on M6 and M7, whose width tables allow 0.032 um and
+then 0.16 um and up, and on M5 it left notches where the trunk met its vias, which
+the rectangle-only rule forbids: in ``euphonium-route-2`` detailed routing still had
+51 of them at its 20th iteration. Every clock net at the top is held to M5 to M7,
+and the flow estimates clock wires as M6 wires of the default width.
 
 The top's own registers hang on roots beside the taps, one for each column's stretch
 of the spine and one for the sinks outside the spine in that column, plus one at the

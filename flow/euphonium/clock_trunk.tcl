@@ -3,11 +3,13 @@ source flow/euphonium/geometry.tcl
 # hooks are sourced inside a procedure, so what the procedures below share is global
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
-# the trunk's buffers are SLVT, which takes about a third off their delay at the slow corner, and
-# its long runs are routed at double width and spacing (non-default rule CLK2W, on M5 to M7),
-# which halves their resistance. on the placed top, at the slow corner with wires estimated at
-# that width, that took the partitions' pins from 482 ps (LVT, 120 um apart, M5 wires) to 279 ps
-# (SLVT, 220 um apart).
+# the trunk's buffers are SLVT, which takes about a third off their delay at the slow corner. on
+# the placed top, at the slow corner, that took the partitions' pins from 482 ps (LVT, 120 um
+# apart, M5 wires) to 279 ps (SLVT, 220 um apart). its long runs are routed at double spacing and
+# the default width (non-default rule CLK2S, on M5 to M7). a double width is no legal M6 or M7
+# wire (their width tables allow 0.032 um and then 0.16 um and up), and on M5 it left notches
+# where the trunk's short runs meet their vias, which the rectangle-only rule forbids: detailed
+# routing still had 51 of them at its 20th iteration (euphonium-route-2).
 set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set ::trunk_count 0
 set block $::block
@@ -25,9 +27,9 @@ proc trunk_buffer {input x y} {
   return $output
 }
 
-# double width and spacing on the layers that the top's clock nets use
-if {[$::block findNonDefaultRule CLK2W] eq "NULL"} {
-  create_ndr -name CLK2W -spacing {M1:M4 *1 M5:M7 *2} -width {M1:M4 *1 M5:M7 *2}
+# double spacing on the layers that the top's clock nets use
+if {[$::block findNonDefaultRule CLK2S] eq "NULL"} {
+  create_ndr -name CLK2S -spacing {M1:M4 *1 M5:M7 *2} -width {M1:M7 *1}
 }
 
 # repeaters from (x0 y0) to (x1 y1), one every step um, the last at the end
@@ -167,11 +169,11 @@ foreach root_net $::register_root_nets {
   odb::dbNet_destroy $root_net
 }
 set ::register_root_nets $used
-# the double-width rule covers the trunk's runs between its buffers, not the clock pin's net nor
+# the double-spacing rule covers the trunk's runs between its buffers, not the clock pin's net nor
 # the column nets that end on the partitions' pins: at a pin there is no room for it. with the
 # rule on those and on every clock net above the leaves, global routing overflowed (a demand of
 # 200 tracks on one edge) and kept dropping the rule net by net.
-set rule [$block findNonDefaultRule CLK2W]
+set rule [$block findNonDefaultRule CLK2S]
 foreach net [$block getNets] {
   if {![string match "clk_trunk_*" [$net getName]]} {
     continue
