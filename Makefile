@@ -162,8 +162,11 @@ $(eval $(call stage,euphonium,grt,grt,cts,,\
 $(eval $(call stage,euphonium,route,route,grt,,\
 	$(call orfs,euphonium) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-$(eval $(call stage,euphonium,final,final,route,,\
-	$(call orfs,euphonium) do-finish do-gds && $(call cells,euphonium,6_final.odb,final)))
+# the GDS merge takes in the routed partition's layout. it is named here, for this stage alone:
+# as ADDITIONAL_GDS in the config it would change GDS_FILES, which every stage's key covers
+$(eval $(call stage,euphonium,final,final,route,$(call results,caller)/6_final.gds,\
+	$(call orfs,euphonium) ADDITIONAL_GDS=$(call results,caller)/6_final.gds do-finish do-gds && \
+	$(call cells,euphonium,6_final.odb,final)))
 
 .PHONY: euphonium
 euphonium: euphonium-check euphonium-final

@@ -1,6 +1,10 @@
 include = "signoff/euphonium.limits.toml"
 design = "designs/euphonium.json"
 
+# aclk rises with every other rising edge of clk and comes from the same source, and the chip
+# delivers the two edge-aligned at the pins: paths between them are timed as synchronous paths
+related_clocks = [["aclk", "clk"]]
+
 # the flow's results; -D results=FOLDER judges a copy
 [vars]
 results = "build/euphonium/results/asap7/euphonium/base"
@@ -33,6 +37,25 @@ name = "caller"
 lef = "$partition/caller.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/caller_slow.lib", typical = "$partition/caller_typical.lib", fast = "$partition/caller_fast.lib" }
+
+# a top-level chain passes from aclk flops to clk flops, and the stitching puts a lockup latch,
+# open while the earlier flop's clock is low, at each change of clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the aclk and clk flops of one chain"
+
+# the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose bit 0 is 0"
+
+# every register is a 32-bit word, so the two byte-address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words on word addresses; the byte-address bits are not decoded"
 
 [[inserted]]
 hold = { scan_en = 0 }

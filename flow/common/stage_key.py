@@ -81,9 +81,15 @@ def main():
 
     for path in sorted(named_files):
         items.append(f"file {path} {file_digest(path)}")
+    # --after also takes the further inputs that follow it on the command line, so that text
+    # inputs are keyed by their text here. a binary input (a partition's GDS) is keyed by its
+    # digest, which leaves every text input's key as it was
     for path in args.after:
-        with open(path) as stream:
-            items.append(f"after {path} {stream.read().strip()}")
+        try:
+            with open(path) as stream:
+                items.append(f"after {path} {stream.read().strip()}")
+        except UnicodeDecodeError:
+            items.append(f"after {path} {file_digest(path)}")
 
     if args.explain:
         print("\n".join(items))

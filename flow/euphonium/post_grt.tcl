@@ -10,7 +10,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing_helper -max_iterations 400
+# no gate cloning: in euphonium-route-3 it cloned two of the solver's clock gates (RSZ-0049, 14
+# instances) and left each clone's CLK pin unconnected, so that 50 registers lost their clock
+repair_timing_helper -max_iterations 400 -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
@@ -20,3 +22,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# the clock trunk's buffers and roots are dont_touch from the tree on, and global_connect skips
+# dont_touch instances (ODB-0383), so their supply pins were on no net in euphonium-route-3
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "post_grt: supplies tied on [llength $held] dont_touch instances"
