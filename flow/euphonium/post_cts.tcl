@@ -47,6 +47,28 @@ while {[llength $nets] > 0} {
 }
 puts "post_cts: $removed repair buffers taken off the trunk"
 
+# the tree builder copies a clock gate whose registers lie far apart and gives the copy part of
+# them, and with its roots given by -clk_nets it leaves the copy's clock input on no net: in
+# euphonium-route-3 and euphonium-route-4 two gates of the solver's lane 1 were copied so, and
+# their 50 registers had no clock. each copy's CLK joins its original's clock net
+set joined 0
+foreach inst [$::block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set clock_in [$inst findITerm CLK]
+  if {$clock_in eq "NULL" || [$clock_in getNet] ne "NULL"} {
+    continue
+  }
+  set original [$::block findInst $original_name]
+  if {$original eq "NULL"} {
+    utl::error FLW 9142 "no original $original_name for the clock gate copy [$inst getName]"
+  }
+  $clock_in connect [[$original findITerm CLK] getNet]
+  incr joined
+}
+puts "post_cts: $joined copied clock gates joined to their originals' clock nets"
+
 # timing on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

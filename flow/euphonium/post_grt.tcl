@@ -10,8 +10,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-# no gate cloning: in euphonium-route-3 it cloned two of the solver's clock gates (RSZ-0049, 14
-# instances) and left each clone's CLK pin unconnected, so that 50 registers lost their clock
+# no gate cloning (it copied 14 gates here in euphonium-route-3): the clock gates that lost their
+# clock in that pass were copied by the tree builder (post_cts.tcl), and after the tree no repair
+# copies a gate any more
 repair_timing_helper -max_iterations 400 -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
