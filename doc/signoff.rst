@@ -35,6 +35,16 @@ Configuration
      - the normalizer's ``distance[7:0]``, which synthesis moves behind the exponential
        table as the table's read register
      - none
+   * - related clocks
+     - one clock
+     - ``aclk`` and ``clk``, which come from one source and are edge-aligned at the
+       pins (integration notes, Clock pins), so that paths between them are timed as
+       synchronous paths
+   * - listed structures
+     - none
+     - the scan lockup latches between a chain's ``aclk`` and ``clk`` flops; bit 0 of
+       both AXI responses, which is 0 for OKAY and SLVERR alike; the two byte-address
+       bits of each AXI address, which the word-wide registers do not decode
    * - port budgets
      - every port 60% of the period outside the partition, against the mean clock
        arrival at the port registers

@@ -144,10 +144,49 @@ only shows what hold repair will face. Cells exclude taps.
      - 33,580 placed
      - 4,769 um\ :sup:`2` placed
      - not read
+   * - ``euphonium-route-3``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run, stopped before drc and lvs once its function checks had failed
+     - −239.8 ps at global routing, −177.7 ps routed (flow), −182.1 ps (sign-off)
+     - −20,922 ps at global routing, −5,373 ps routed (flow), −5,529 ps (sign-off)
+     - −82.4 ps at global routing, −8.4 ps routed (flow), −5.8 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 37,675
+     - 5,253 um\ :sup:`2`
+     - not read
+   * - ``euphonium-place-3``
+     - ``euphonium``
+     - df4f131
+     - trial to global routing, no rows in the south and north margins
+     - −240.9 ps after the tree, −238.4 ps at global routing
+     - −13,533 ps at global routing
+     - −171.1 ps at global routing
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+   * - ``euphonium-route-4``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run
+     - −239.8 ps at global routing, −131.5 ps routed (flow), −163.2 ps (sign-off)
+     - −14,912 ps at global routing, −1,472 ps routed (flow), −1,504 ps (sign-off)
+     - −82.4 ps at global routing, −8.4 ps routed (flow), −5.7 ps (sign-off)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 37,672
+     - 5,253 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
 ``caller_route_2.rst``, ``euphonium_route_1.rst``, ``caller_route_3.rst`` and
-``euphonium_route_2.rst`` (which also holds the trials ``euphonium-cts-2``). The placed partition is shown in ``caller_place.png`` and the
+``euphonium_route_2.rst`` (which also holds the trials ``euphonium-cts-2``) and
+``euphonium_route_3.rst`` (``euphonium-route-3``, ``euphonium-route-4`` and the trial
+``euphonium-place-3``). The routed top (``euphonium-route-4``) is shown in
+``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.
