@@ -114,7 +114,7 @@ differ has not been read.
 
 In ``euphonium-route-5`` the tree stage joined the 2 copies. Their registers then come
 late: the stage's estimates put the top's clk registers, now 4,782, at 575.8 to
-697.6 ps (575.8 to 617.9 ps without them), the latest leaf at 696.1 ps and the worst
+697.6 ps (575.8 to 617.9 ps in euphonium-route-4, where the copies' 50 registers had no clock), the latest leaf at 696.1 ps and the worst
 gate 133.2 ps off its root's ungated registers, since a copy stands by its registers,
 away from its original's clock net, and the leaf balancing only delays early leaves.
 Its repair after the tree ended at setup −34.7 ps with hold met (877 hold buffers).
