@@ -184,6 +184,17 @@ euphonium-check-floorplan: euphonium-place
 placed_faults = "sdc: \[WARNING STA" "check_setup: " "macros .* overlap" "check_placement: " "not on a power net"
 floorplan_faults = "FAIL  u_mixture.* is MY" "FAIL  in_\* on the south edge" "FAIL  no cells within" "FAIL  MAX_ROUTING_LAYER"
 
+# the top's clock gate check (flow/euphonium/gating.tcl) must report each of the three registers
+# that the faulty case moves past its gate or inverts
+.PHONY: euphonium-gating-case
+euphonium-gating-case: euphonium-place
+	@if $(call orfs,euphonium) RUN_SCRIPT=scripts/check_gating.tcl RUN_LOG_NAME_STEM=case_gating \
+	  CHECK_ODB=$(call results,euphonium)/3_place.odb CHECK_CASE=tests/cases/euphonium_moved_registers.tcl \
+	  run >/dev/null; then echo "the clock gate check passed a faulty case"; exit 1; fi
+	@test "$$(grep -c '^FAIL ' $(call logs,euphonium)/case_gating.log)" -eq 3 || \
+	  { tail -n 20 $(call logs,euphonium)/case_gating.log; echo "the clock gate check missed a moved register"; exit 1; }
+	@grep "^FAIL \|^check_gating\|^case:" $(call logs,euphonium)/case_gating.log
+
 .PHONY: check-cases
 check-cases: caller-place
 	@if $(call orfs,caller) RUN_SCRIPT=flow/common/check_placed.tcl RUN_LOG_NAME_STEM=case_placed \

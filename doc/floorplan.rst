@@ -70,19 +70,56 @@ the rectangle-only rule forbids: in ``euphonium-route-2`` detailed routing still
 51 of them at its 20th iteration. Every clock net at the top is held to M5 to M7,
 and the flow estimates clock wires as M6 wires of the default width.
 
-The top's own registers hang on roots beside the taps, one for each column's stretch
-of the spine and one for the sinks outside the spine in that column, plus one at the
-trunk's first buffer for the west margin and the south margin below the first
-column. The tree builder builds a tree below each root and below each clock gate's
-output. After the tree, ``flow/euphonium/post_cts.tcl``
+The trunk's delay from the pin to the partitions' pins, 350 ps at the slow corner on
+the flow's estimates (378 ps on the global routes), is close to the least that a
+trunk of this length gives: each stage spends about 35 ps in the buffer and 40 ps in
+195 um of wire. Trials of the trunk alone on the placed top of ``euphonium-route-5``
+gave 364 ps with a buffer every 110 um, 373 ps with a further buffer at the pin,
+398 ps with ``BUFx24`` and 420 to 432 ps with an inverter trunk (``INVx13``,
+``CKINVDCx20``). With the partition's own latency of 253 ps, its registers come at
+about 603 ps on estimates, above the 595 ps that the integration notes promise with derate
+(Clock pins), so that the insertion limit is out of reach of this trunk (see
+``signoff/pending``).
 
-- takes off the buffers that the tree builder's repair put on the trunk's nets,
-- delays each clock gate's input until its registers reach the ungated registers
-  under the same root,
+The top's own registers hang on roots beside the taps, one for each column's stretch
+of the spine, plus one at the trunk's first buffer for the west margin. The registers
+in the south and north margins hang on roots at the ends of the channels: at need, a
+buffer at a channel's mouth in the spine, fed from the trunk where it passes (the half
+nets at the outer channels, the centre net at the middle one), drives a straight run
+along the channel to a root in the margin, and the tree runs from there along the
+margin alone. The tree builder and the delay steps estimate a wire as the shortest
+path between its ends, which from the spine to a margin crosses a partition, while the
+routed wire goes round through a channel; with the margins' registers on the spine's
+roots, in ``euphonium-route-5``, the margin leaves came 130 to 230 ps after the
+spine's on the global routes.
+
+``aclk`` has a trunk of its own: from its pin beside ``clk`` along the south margin,
+with the same buffers at the same spacing, to the foot of the middle channel, where
+the AXI slave stands beside its pins. A root there takes the ``aclk`` registers of the
+margin, and a run up the channel feeds a root at its mouth for those in the spine
+(the configuration registers that drive the partitions' iteration counts).
+
+The tree builder builds a tree below each root and below each clock gate's output.
+After the tree, ``flow/euphonium/post_cts.tcl``
+
+- takes off the buffers that the tree builder's repair put on the trunks' nets,
+- joins the clock input of each clock gate that the tree builder copied (it leaves it
+  on no net) to the nearest register root,
+- moves a clock gate whose registers come more than 15 ps late onto its root's net,
+  and delays each early clock gate's input until its registers reach the ungated
+  registers under the same root,
+- delays the trees of the west root and the margin roots as a whole, if they come
+  early,
 - delays every early leaf (the buffer or clock gate that drives registers) with
   buffers before its input, until it reaches 12 ps below the partitions' mean, and
-  moves a leaf that is more than 15 ps late onto its root's net,
-- delays the ``aclk`` tree at its pin and balances its leaves in the same way.
+  moves a leaf that is more than 15 ps late up onto its root's net, where the root
+  of a leaf below a clock gate is that gate's output,
+- delays the ``aclk`` tree at its pin and balances its leaves in the same way,
+- checks that every register is clocked through the same clock gate, with the same
+  sense, as before the tree (``flow/euphonium/gating.tcl``), and stops the flow if
+  not. In ``euphonium-route-4`` and ``-5`` the leaf step had moved the late leaves of
+  lane 0's reciprocal unit past their clock gates, so that 54 registers lost their
+  gate; the check is seen to fail on a faulty case (``make euphonium-gating-case``).
 
 The partitions' pins would be delayed as well if the top's leaves came later than the
 partitions' registers.

@@ -15,17 +15,23 @@ set ::trunk_count 0
 set block $::block
 set dbu $::dbu
 
-proc trunk_buffer {input x y} {
-  set inst [odb::dbInst_create $::block $::trunk_master "clk_trunk_$::trunk_count"]
-  set output [odb::dbNet_create $::block "clk_trunk_${::trunk_count}_out"]
+proc trunk_buffer {input x y {prefix clk_trunk}} {
+  if {$prefix eq "clk_trunk"} {
+    set name "clk_trunk_$::trunk_count"
+    incr ::trunk_count
+  } else {
+    set name "${prefix}_[dict incr ::other_trunk_counts $prefix]"
+  }
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set output [odb::dbNet_create $::block "${name}_out"]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  incr ::trunk_count
   return $output
 }
+set ::other_trunk_counts [dict create]
 
 # double spacing on the layers that the top's clock nets use
 if {[$::block findNonDefaultRule CLK2S] eq "NULL"} {
@@ -33,13 +39,13 @@ if {[$::block findNonDefaultRule CLK2S] eq "NULL"} {
 }
 
 # repeaters from (x0 y0) to (x1 y1), one every step um, the last at the end
-proc trunk_run {input x0 y0 x1 y1 step} {
+proc trunk_run {input x0 y0 x1 y1 step {prefix clk_trunk}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $step)))}]
   set net $input
   for {set i 1} {$i <= $count} {incr i} {
     set fraction [expr {double($i) / $count}]
-    set net [trunk_buffer $net [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    set net [trunk_buffer $net [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] $prefix]
   }
   return $net
 }
@@ -120,11 +126,10 @@ foreach column {0 1 2 3} {
     lappend ::register_root_nets $root_net
   }
 }
-# the sinks in the west margin and in the south margin below the first column lie along the
-# trunk's first run, up to 250 um of wire from the spine: they get a root of their own at the
-# trunk's first buffer, whose tree is delayed to the others' (post_cts.tcl). from the first
-# column's outer root they were the only registers later than 562 ps, up to 632 ps (trial on
-# the placed top, slow corner, estimated wires).
+# the sinks in the west margin lie along the trunk's first run, up to 160 um of wire from the
+# spine: they get a root of their own at the trunk's first buffer, whose tree is delayed to the
+# others' (post_cts.tcl). from the first column's outer root they were the only registers later
+# than 562 ps, up to 632 ps (trial on the placed top, slow corner, estimated wires).
 set root [odb::dbInst_create $block $root_master clk_register_root_west]
 set west_root_net [odb::dbNet_create $block clk_register_root_west_out]
 $west_root_net setSigType CLOCK
@@ -133,7 +138,51 @@ $west_root_net setSigType CLOCK
 $root setLocation [expr {round($west_x * $dbu)}] [expr {round(($spine_middle - 4.0) * $dbu)}]
 $root setPlacementStatus PLACED
 lappend ::register_root_nets $west_root_net
-lassign [geometry::origin 1 south] column_1_x column_1_y
+
+# the sinks in the south and north margins get roots of their own at the channels' ends. the
+# tree builder and the delay steps after it estimate a wire as the shortest path, which from a
+# root in the spine to a sink in a margin runs across a partition, while the routed wire goes
+# round it through a channel: in euphonium-route-5 the margin leaves under the three outer roots
+# came 130 to 230 ps after the spine's on global-route parasitics (slow corner). each channel
+# gets, at need, a buffer at its mouth in the spine, fed from the trunk's net at that point (the
+# half nets at the outer channels, the centre net at the middle one), a straight run along the
+# channel, and a root at its end in the margin, from which the tree runs along the margin alone.
+set channel_xs {}
+foreach column {0 1 2} {
+  lassign [geometry::origin $column south] x y
+  lappend channel_xs [expr {$x + $width + $geometry::channel / 2.0}]
+}
+set channel_feeds [list [lindex $half_nets 0] $::trunk_centre [lindex $half_nets 2]]
+set north_row_top [expr {$spine_north + $height}]
+set margin_roots [dict create]
+set ::early_root_nets [list $west_root_net]
+proc margin_root {side channel} {
+  upvar 1 margin_roots margin_roots channel_xs channel_xs channel_feeds channel_feeds \
+    spine_south spine_south spine_north spine_north north_row_top north_row_top root_master root_master
+  if {[dict exists $margin_roots $side $channel]} {
+    return [dict get $margin_roots $side $channel]
+  }
+  set x [lindex $channel_xs $channel]
+  if {$side eq "south"} {
+    set mouth_y [expr {$spine_south + 1.0}]
+    set end_y [expr {$geometry::south / 2.0}]
+  } else {
+    set mouth_y [expr {$spine_north - 1.0}]
+    set end_y [expr {$north_row_top + $geometry::north / 2.0}]
+  }
+  set run [trunk_buffer [lindex $channel_feeds $channel] $x $mouth_y clk_trunk_${side}_$channel]
+  set root [odb::dbInst_create $::block $root_master clk_register_root_${side}_$channel]
+  set root_net [odb::dbNet_create $::block clk_register_root_${side}_${channel}_out]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $run
+  [$root findITerm Y] connect $root_net
+  $root setLocation [expr {round($x * $::dbu)}] [expr {round($end_y * $::dbu)}]
+  $root setPlacementStatus PLACED
+  dict set margin_roots $side $channel $root_net
+  lappend ::register_root_nets $root_net
+  lappend ::early_root_nets $root_net
+  return $root_net
+}
 set moved 0
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_trunk_0"} {
@@ -149,8 +198,19 @@ foreach iterm [$port_net getITerms] {
     }
   }
   set side [expr {$y >= $spine_south - 1.0 && $y <= $spine_north + 1.0 ? "spine" : "outer"}]
-  if {$side eq "outer" && ($x < $geometry::west || ($y < $geometry::south && $x < $column_1_x))} {
+  if {$side eq "outer" && $x < $geometry::west} {
     $iterm connect $west_root_net
+    incr moved
+    continue
+  }
+  if {$y < $geometry::south || $y > $north_row_top} {
+    set channel 0
+    foreach k {1 2} {
+      if {abs($x - [lindex $channel_xs $k]) < abs($x - [lindex $channel_xs $channel])} {
+        set channel $k
+      }
+    }
+    $iterm connect [margin_root [expr {$y < $geometry::south ? "south" : "north"}] $channel]
     incr moved
     continue
   }
@@ -169,13 +229,66 @@ foreach root_net $::register_root_nets {
   odb::dbNet_destroy $root_net
 }
 set ::register_root_nets $used
+set early {}
+foreach net $::early_root_nets {
+  if {[lsearch -exact $used $net] >= 0} {
+    lappend early $net
+  }
+}
+set ::early_root_nets $early
+
+# aclk: a trunk of its own along the south margin, from its pin beside clk's to the foot of the
+# middle channel, where the AXI slave stands beside its pins. a root there takes the aclk sinks
+# in the margin, and a run up the channel feeds a root at its mouth for those in the spine (the
+# configuration registers that drive the partitions' iteration counts). in euphonium-route-5 the
+# tree builder reached those from the margin by wires that it estimated across u_caller1: on
+# global-route parasitics they came 300 to 400 ps after the margin's aclk registers.
+set aclk_port [$block findBTerm s_axi_aclk]
+set aclk_port_net [$aclk_port getNet]
+set aclk_box [$aclk_port getBBox]
+set aclk_x [expr {([$aclk_box xMin] + [$aclk_box xMax]) / 2.0 / $dbu}]
+set middle_x [lindex $channel_xs 1]
+set foot_y [expr {$geometry::south / 2.0}]
+set aclk_sinks {}
+foreach iterm [$aclk_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_sinks $iterm
+  }
+}
+set aclk_net [trunk_run $aclk_port_net $aclk_x $foot_y $middle_x $foot_y $step aclk_trunk]
+set aclk_up [trunk_buffer $aclk_net [expr {$middle_x - 3.0}] $foot_y aclk_trunk]
+set ::aclk_root_nets {}
+set aclk_roots [dict create]
+foreach {side input x y} [list margin $aclk_net [expr {$middle_x + 3.0}] $foot_y spine $aclk_up $middle_x [expr {$spine_south + 1.0}]] {
+  set root [odb::dbInst_create $block $root_master aclk_register_root_$side]
+  set root_net [odb::dbNet_create $block aclk_register_root_${side}_out]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $input
+  [$root findITerm Y] connect $root_net
+  $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $root setPlacementStatus PLACED
+  dict set aclk_roots $side $root_net
+}
+foreach iterm $aclk_sinks {
+  set box [[$iterm getInst] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  $iterm connect [dict get $aclk_roots [expr {$y < $spine_south - 1.0 ? "margin" : "spine"}]]
+}
+dict for {side root_net} $aclk_roots {
+  if {[llength [$root_net getITerms]] > 1} {
+    lappend ::aclk_root_nets $root_net
+    continue
+  }
+  odb::dbInst_destroy [[lindex [$root_net getITerms] 0] getInst]
+  odb::dbNet_destroy $root_net
+}
 # the double-spacing rule covers the trunk's runs between its buffers, not the clock pin's net nor
 # the column nets that end on the partitions' pins: at a pin there is no room for it. with the
 # rule on those and on every clock net above the leaves, global routing overflowed (a demand of
 # 200 tracks on one edge) and kept dropping the rule net by net.
 set rule [$block findNonDefaultRule CLK2S]
 foreach net [$block getNets] {
-  if {![string match "clk_trunk_*" [$net getName]]} {
+  if {![string match "clk_trunk_*" [$net getName]] && ![string match "aclk_trunk_*" [$net getName]]} {
     continue
   }
   set partition_load 0
@@ -193,8 +306,9 @@ foreach net [$block getNets] {
 # a wire that loaded the half nets, and every partition pin came 20 to 30 ps later
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match "clk_trunk_*" [$inst getName]] || [string match "clk_register_root_*" [$inst getName]]} {
+  if {[regexp {^a?clk_(trunk|register_root)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
-puts "pre_cts: clock trunk of $::trunk_count buffers to [llength $::partition_clock_pins] partitions and [llength $::register_root_nets] register roots, $moved clock pins on the roots"
+puts "pre_cts: clock trunk of $::trunk_count buffers to [llength $::partition_clock_pins] partitions and [llength $::register_root_nets] register roots ([llength $::early_root_nets] in the margins), $moved clock pins on the roots"
+puts "pre_cts: aclk trunk of [dict get $::other_trunk_counts aclk_trunk] buffers to [llength $::aclk_root_nets] roots, [llength $aclk_sinks] clock pins on them"

@@ -15,42 +15,57 @@ set ::delay_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::gate_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 source flow/common/clock_arrival.tcl
 
+proc post_cts_root_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 9143 "root net [$net getName] has no driver"
+}
+
 # the tree builder's repair of long wires puts buffers on the trunk's nets too (9 on the first
 # trial), which the trunk's spacing already serves: they come out again, and once the delays
 # below are in, the trunk's cells and nets are kept from any later repair
 set removed 0
-set nets [list [[$::block findBTerm clk] getNet]]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[string match "clk_trunk_*" $name]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[string match "BUF*" [[$inst getMaster] getName]] && ![string match "clk_register_root_*" $name]} {
-      # a repair buffer: its loads return to the trunk's net
-      set output [[$inst findITerm Y] getNet]
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-          $load connect $net
-        }
+foreach {port prefix} {clk clk s_axi_aclk aclk} {
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      lappend nets $net
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[string match "${prefix}_trunk_*" $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match "BUF*" [[$inst getMaster] getName]] && ![string match "${prefix}_register_root_*" $name]} {
+        # a repair buffer: its loads return to the trunk's net
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            $load connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        lappend nets $net
+      }
     }
   }
 }
-puts "post_cts: $removed repair buffers taken off the trunk"
+puts "post_cts: $removed repair buffers taken off the trunks"
 
 # the tree builder copies a clock gate whose registers lie far apart and gives the copy part of
 # them, and with its roots given by -clk_nets it leaves the copy's clock input on no net: in
 # euphonium-route-3 and euphonium-route-4 two gates of the solver's lane 1 were copied so, and
-# their 50 registers had no clock. each copy's CLK joins its original's clock net
+# their 50 registers had no clock. each copy's CLK joins the net of the register root nearest to
+# it, and the gate step below then delays it to the ungated registers under that root. joined to
+# its original's clock net instead (euphonium-route-5), a copy 180 um from its original got its
+# clock over that distance, and its registers came 90 to 140 ps after the spine's on global-route
+# parasitics.
 set joined 0
 foreach inst [$::block getInsts] {
   if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
@@ -60,14 +75,25 @@ foreach inst [$::block getInsts] {
   if {$clock_in eq "NULL" || [$clock_in getNet] ne "NULL"} {
     continue
   }
-  set original [$::block findInst $original_name]
-  if {$original eq "NULL"} {
-    utl::error FLW 9142 "no original $original_name for the clock gate copy [$inst getName]"
+  lassign [$inst getLocation] x y
+  set nearest "NULL"
+  set best 0
+  foreach root_net $::register_root_nets {
+    set root [post_cts_root_driver $root_net]
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $root_net
+      set best $distance
+    }
   }
-  $clock_in connect [[$original findITerm CLK] getNet]
+  if {$nearest eq "NULL"} {
+    utl::error FLW 9142 "no register root for the clock gate copy [$inst getName]"
+  }
+  $clock_in connect $nearest
   incr joined
 }
-puts "post_cts: $joined copied clock gates joined to their originals' clock nets"
+puts "post_cts: $joined copied clock gates joined to their nearest register roots"
 
 # timing on the built trees
 set ::clock_tree_built 1
@@ -141,6 +167,28 @@ foreach root_net $::register_root_nets {
   }
   lappend root_info [list $root_net [sta_pins_of $registers] $gated]
 }
+# a gate whose registers come more than 15 ps after the ungated registers under its root moves
+# up onto the root's net, once: the tree builder hangs a gate at a leaf of the ungated tree and
+# builds the gate's own tree below it, so a gate with registers spread wide comes several levels
+# late (lane 0's reciprocal gates, with registers over 150 um, up to 775 ps against a target of
+# 607 ps on a trial of the tree stage). moving a leaf below a gate never passes the gate.
+set raised 0
+foreach entry $root_info {
+  lassign $entry root_net ungated gated
+  lassign [clock_arrival::summary $ungated slow] count target low high
+  foreach pair $gated {
+    lassign $pair gate pins
+    lassign [clock_arrival::summary $pins slow] count mean low high
+    set clock_pin [$gate findITerm CLK]
+    if {$count > 0 && $mean > $target + 15e-12 && [$clock_pin getNet] ne $root_net} {
+      $clock_pin connect $root_net
+      incr raised
+    }
+  }
+}
+if {$raised > 0} {
+  estimate_parasitics -placement
+}
 for {set round 0} {$round < 30} {incr round} {
   # every arrival first, then the changes: a change makes the next arrival a new timing
   set short {}
@@ -191,8 +239,8 @@ foreach entry $root_info {
     }
   }
 }
-puts [format "post_cts: %d delay buffers before the clock gates in %d rounds, worst gate %.1f ps off its root's ungated registers" \
-  $gate_buffers $gate_rounds [expr {$worst * 1e12}]]
+puts [format "post_cts: %d late clock gates moved onto their roots, %d delay buffers before the clock gates in %d rounds, worst gate %.1f ps off its root's ungated registers" \
+  $raised $gate_buffers $gate_rounds [expr {$worst * 1e12}]]
 
 # a chain of buffers between a net and those of its loads whose instance names match, until the
 # mean arrival at the given pins plus an offset reaches the target
@@ -275,7 +323,7 @@ proc fixed_driver {inst} {
   if {$inst eq "NULL"} {
     return 1
   }
-  foreach pattern {clk_register_root_* clk_trunk_* aclk_delay_* clk_west_delay_*} {
+  foreach pattern {clk_register_root_* clk_trunk_* aclk_register_root_* aclk_trunk_* aclk_delay_* clk_root_delay_*} {
     if {[string match $pattern [$inst getName]]} {
       return 1
     }
@@ -313,9 +361,12 @@ proc leaf_groups {root_nets} {
           dict set groups $driver [list $root [concat [lindex [dict get $groups $driver] 1] [list [dict get $::sta_pins $iterm]]]]
         }
       }
-      # the tree builder's dummy loads drive nothing
+      # the tree builder's dummy loads drive nothing. below a clock gate, the gate's output is
+      # the root: a late leaf there moves up onto it, never past the gate. moved onto the
+      # register root above the gate, in euphonium-route-4 and -5, 54 registers of lane 0's
+      # reciprocal unit lost their gate, and the gate-level benches failed
       if {$output ne "NULL"} {
-        set below [expr {[fixed_driver $inst] ? $output : $root}]
+        set below [expr {[fixed_driver $inst] || [string match "ICG*" [[$inst getMaster] getName]] ? $output : $root}]
         lappend nets [list $output $below]
       }
     }
@@ -410,9 +461,12 @@ set ::leaf_buffers 0
 # and the latest register of either level sets the insertion delay (on the trial with the same
 # target for both, the top's latest came 18 ps after the partitions' latest)
 set leaf_target [expr {$target - 12e-12}]
-# the west root's tree starts at the trunk's first buffer: delayed as a whole first
-set west_net [[[$::block findInst clk_register_root_west] findITerm Y] getNet]
-delay_loads $west_net * [sta_pins_of [lindex [tree_sinks $west_net] 0]] 0.0 [expr {$leaf_target - 25e-12}] clk_west_delay
+# the west root's tree starts at the trunk's first buffer, and the margin roots' trees at the
+# channels' ends: each is delayed as a whole first, if it comes early
+foreach root_net $::early_root_nets {
+  delay_loads $root_net * [sta_pins_of [lindex [tree_sinks $root_net] 0]] 0.0 [expr {$leaf_target - 25e-12}] \
+    clk_root_delay_[string map {clk_register_root_ "" _out ""} [$root_net getName]]
+}
 balance_leaves $::register_root_nets $leaf_target clk_leaf_delay
 
 # 3. the partitions' pins, if the target is later than their registers
@@ -438,15 +492,26 @@ balance_leaves [list $aclk_net] $leaf_target aclk_leaf_delay
 
 # the trunk from here on
 foreach net [$::block getNets] {
-  if {[string match "clk_trunk_*" [$net getName]]} {
+  if {[regexp {^a?clk_trunk_} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
 [[$::block findBTerm clk] getNet] setDoNotTouch 1
+[[$::block findBTerm s_axi_aclk] getNet] setDoNotTouch 1
 foreach inst [$::block getInsts] {
-  if {[string match "clk_trunk_*" [$inst getName]] || [string match "clk_register_root_*" [$inst getName]]} {
+  if {[regexp {^a?clk_(trunk|register_root)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 
 source flow/common/post_cts.tcl
+
+# every register under the same clock gate as before the tree, with the same sense
+set differences [gating::compare $::gating_before [gating::map $::block]]
+if {[llength $differences] > 0} {
+  foreach difference [lrange $differences 0 19] {
+    puts "post_cts: $difference"
+  }
+  utl::error FLW 9144 "[llength $differences] registers changed clock gate or sense in the clock tree steps"
+}
+puts "post_cts: [dict size $::gating_before] registers under the same clock gates as before the tree"

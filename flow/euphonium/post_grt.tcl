@@ -3,6 +3,18 @@
 # -270.5 ps in 40 moves and stayed there for 800 more (euphonium-route-2), as it had for over an
 # hour in euphonium-route-1. here the same steps run, with the timing repair stopped after
 # 400 moves, and what is left goes on to detailed routing and the records.
+# buffers at both ends of the middle channel for the nets that cross it (channel_buffers.tcl)
+source flow/euphonium/channel_buffers.tcl
+lassign [geometry::origin 1 south] channel_west
+lassign [geometry::partition_size] width
+set channel_x [expr {$channel_west + $width + $geometry::channel / 2.0}]
+global_route -start_incremental
+set crossing [channel_buffers::run $channel_x [expr {$channel_x - 150.0}] [expr {$channel_x + 150.0}] \
+  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
+puts "post_grt: $crossing nets across the middle channel, $channel_buffers::count buffers at its ends"
+
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental

@@ -1,5 +1,9 @@
 source flow/common/pre_cts.tcl
 
+# each register's clock gate before the tree, checked again after it (post_cts.tcl)
+source flow/euphonium/gating.tcl
+set ::gating_before [gating::map [ord::get_db_block]]
+
 # the partitions' clock pins leave the net too, for the trunk below
 set ::partition_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,10 +20,10 @@ puts "pre_cts: [llength $::partition_clock_pins] partition clock pins off the tr
 # pins, and at each column a root buffer for the top's own registers
 source flow/euphonium/clock_trunk.tcl
 
-# the tree builder starts from the four register roots, the aclk pin and every clock gate's
-# output, and leaves the trunk as it is
-set clock_nets [list [[[[ord::get_db_block] findBTerm s_axi_aclk] getNet] getName]]
-foreach net $::register_root_nets {
+# the tree builder starts from the register roots of both clocks and every clock gate's output,
+# and leaves the trunks as they are
+set clock_nets {}
+foreach net [concat $::register_root_nets $::aclk_root_nets] {
   lappend clock_nets [$net getName]
 }
 foreach inst [[ord::get_db_block] getInsts] {
