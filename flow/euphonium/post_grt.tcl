@@ -3,7 +3,15 @@
 # -270.5 ps in 40 moves and stayed there for 800 more (euphonium-route-2), as it had for over an
 # hour in euphonium-route-1. here the same steps run, with the timing repair stopped after
 # 400 moves, and what is left goes on to detailed routing and the records.
-# buffers at both ends of the middle channel for the nets that cross it (channel_buffers.tcl)
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# buffers at both ends of the middle channel for the nets that cross it (channel_buffers.tcl),
+# ahead of the timing repair. ahead of the design repair, in a window of its own, the design
+# repair then stopped on an inconsistent parasitics state (EST-0104) on the trial.
 source flow/euphonium/channel_buffers.tcl
 lassign [geometry::origin 1 south] channel_west
 lassign [geometry::partition_size] width
@@ -14,12 +22,6 @@ set crossing [channel_buffers::run $channel_x [expr {$channel_x - 150.0}] [expr 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
 puts "post_grt: $crossing nets across the middle channel, $channel_buffers::count buffers at its ends"
-
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 # no gate cloning (it copied 14 gates here in euphonium-route-3): the clock gates that lost their
