@@ -20,7 +20,8 @@ proc trunk_buffer {input x y {prefix clk_trunk}} {
     set name "clk_trunk_$::trunk_count"
     incr ::trunk_count
   } else {
-    set name "${prefix}_[dict incr ::other_trunk_counts $prefix]"
+    dict incr ::other_trunk_counts $prefix
+    set name "${prefix}_[dict get $::other_trunk_counts $prefix]"
   }
   set inst [odb::dbInst_create $::block $::trunk_master $name]
   set output [odb::dbNet_create $::block "${name}_out"]
