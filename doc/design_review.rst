@@ -35,12 +35,12 @@ last column is described in :doc:`verification` and in ``runs/``.
      - serious
      - ``s_axi_aclk`` entered about 275 um from ``clk``, so the chip route between them went unseen while crossings were timed as synchronous.
      - ``s_axi_aclk`` stands beside ``clk`` at the south-west corner, the allowed pin-to-pin skew is stated in :doc:`integration` and added as inter-clock uncertainty, and the ``aclk`` tree is matched to ``clk``.
-     - sign-off hold at FF on the crossing paths; ``clock-tree-check`` on the flat design (not yet on the routed top)
+     - sign-off hold at FF on the crossing paths (met in ``euphonium-route-6``); ``clock-tree-check`` on the routed levels: ``aclk`` 615.1 to 654.7 ps against ``clk``'s 539.8 to 653.8 ps (``euphonium-route-6``)
    * - R5
      - serious
      - The insertion budget left out the 5% late derate and the 25 ps that a timing view counts for the clock port's driving cell, so top registers balanced to the view landed near 614 ps.
      - The budget is 567 ps without derate (250 ps in a partition, 290 ps to a partition's clock pin), and partition views are written from an SDC without a driving cell on ``clk``, one corner per session.
-     - ``clock-tree-check``: the top's insertion is about 800 ps, a miss listed in ``signoff/pending``
+     - ``clock-tree-check``: the top's insertion is 653.8 ps in ``euphonium-route-6``, the partitions' registers alone 613.3 ps, against a trunk of 350 ps to their pins where the budget allows 290 ps; a miss listed in ``signoff/pending``
    * - R6
      - serious
      - The cell budget left out about five hold buffers on each of 824 SRAM inputs, shift hold buffers and spine repeaters, about 31,000 placed cells per partition against 26,000.

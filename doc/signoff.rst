@@ -95,6 +95,10 @@ checks fails when it cannot run, and each was seen to fail on a faulty input in
        reset pipeline's first stage
      - as stated
      - the same
+   * - every register of the top under the same clock gate, with the same clock sense,
+       after the tree steps as before the tree (checked in the flow's tree stage)
+     - no difference
+     - ``euphonium-gating-case`` (the check failing on a faulty case)
 
 Figures of the last runs, with the run that made each, are in the README and in
 ``runs/``. What is not met stands in ``signoff/pending`` with its figure and cause.

@@ -180,13 +180,38 @@ only shows what hold repair will face. Cells exclude taps.
      - 37,672
      - 5,253 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-5``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run
+     - −298.1 ps at global routing, −138.6 ps routed (flow), −143.0 ps (sign-off)
+     - −13,227 ps at global routing, −2,062 ps routed (flow), −2,640 ps (sign-off)
+     - −49.2 ps at global routing, +5.7 ps routed (flow), +6.8 ps (sign-off)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 37,374
+     - 5,229 um\ :sup:`2`
+     - not read
+   * - ``euphonium-route-6``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run; project checks
+     - −261.6 ps at global routing, −100.4 ps routed (flow), −97.9 ps (sign-off)
+     - −1,414 ps at global routing, −444 ps routed (flow), −264 ps (sign-off)
+     - +10.0 ps at global routing, −31.6 ps routed (flow), −31.6 ps (sign-off, at SS)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 37,080
+     - 5,213 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
 ``caller_route_2.rst``, ``euphonium_route_1.rst``, ``caller_route_3.rst`` and
 ``euphonium_route_2.rst`` (which also holds the trials ``euphonium-cts-2``) and
 ``euphonium_route_3.rst`` (``euphonium-route-3``, ``euphonium-route-4`` and the trial
-``euphonium-place-3``). The routed top (``euphonium-route-4``) is shown in
+``euphonium-place-3``), ``euphonium_route_5.rst`` (``euphonium-route-5``,
+``euphonium-route-6`` and the trials of the trunk and the tree between them). The routed top (``euphonium-route-6``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.
