@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# the outline at 54% utilization: 184.9 um by 140.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 26100

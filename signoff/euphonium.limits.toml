@@ -47,6 +47,12 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# eight partitions at 54% utilization, channels of at most 12 um, the spine and margins:
+# 784.2 um by 330.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 258800
+
 [[goal]]
 figure = "bench_subtile_cycles"
 max = 21500
