@@ -42,8 +42,9 @@ namespace eval channel_buffers {
     return $output
   }
 
-  # x0 x1: the stretch of the south margin beside the channel whose crossings are buffered
-  proc run {channel_x x0 x1 master} {
+  # every channel: a net whose margin end (its driver, or each group of its loads) lies nearest
+  # to a channel crosses through that one
+  proc run {channel_xs master} {
     variable block
     variable dbu
     set block [ord::get_db_block]
@@ -53,51 +54,51 @@ namespace eval channel_buffers {
     set mouth_y [expr {$spine_south + 1.0}]
     set nets 0
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
         continue
       }
       set driver ""
-      set margin_loads {}
-      set spine_loads {}
       set driver_side ""
+      set margin_loads [dict create]
+      set spine_loads {}
       foreach iterm [$net getITerms] {
         lassign [location $iterm] x y
-        if {$y < $geometry::south} {
-          set side margin
-        } elseif {$y >= $spine_south - 1.0 && $y <= $spine_north + 1.0} {
-          set side spine
-        } else {
-          set side other
+        set nearest 0
+        foreach k [lsearch -all $channel_xs *] {
+          if {abs($x - [lindex $channel_xs $k]) < abs($x - [lindex $channel_xs $nearest])} {
+            set nearest $k
+          }
         }
+        set side [expr {$y < $geometry::south ? "margin" : ($y >= $spine_south - 1.0 && $y <= $spine_north + 1.0 ? "spine" : "other")}]
         if {[$iterm isOutputSignal]} {
           set driver $iterm
           set driver_side $side
-          set driver_x $x
+          set driver_channel $nearest
         } elseif {[$iterm isInputSignal]} {
-          if {$side eq "margin" && $x >= $x0 && $x <= $x1} {
-            lappend margin_loads $iterm
+          if {$side eq "margin"} {
+            dict lappend margin_loads $nearest $iterm
           } elseif {$side eq "spine"} {
             lappend spine_loads $iterm
           }
         }
       }
-      if {[llength [$net getBTerms]] > 0} {
-        # a port's own net: the flow buffers every port beside its pin, so the port's net is short
-        continue
-      }
-      if {$driver eq "" || ($driver_side eq "margin" && ($driver_x < $x0 || $driver_x > $x1))} {
+      if {$driver eq ""} {
         continue
       }
       if {$driver_side eq "margin" && [llength $spine_loads] > 0} {
-        set far [buffer [buffer $net $channel_x $foot_y $master] $channel_x $mouth_y $master]
+        set x [lindex $channel_xs $driver_channel]
+        set far [buffer [buffer $net $x $foot_y $master] $x $mouth_y $master]
         foreach iterm $spine_loads {
           $iterm connect $far
         }
         incr nets
-      } elseif {$driver_side eq "spine" && [llength $margin_loads] > 0} {
-        set far [buffer [buffer $net $channel_x $mouth_y $master] $channel_x $foot_y $master]
-        foreach iterm $margin_loads {
-          $iterm connect $far
+      } elseif {$driver_side eq "spine" && [dict size $margin_loads] > 0} {
+        dict for {channel loads} $margin_loads {
+          set x [lindex $channel_xs $channel]
+          set far [buffer [buffer $net $x $mouth_y $master] $x $foot_y $master]
+          foreach iterm $loads {
+            $iterm connect $far
+          }
         }
         incr nets
       }

@@ -31,6 +31,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/euphonium/reset_register.tcl
 
 include flow/common/settings.mk
 

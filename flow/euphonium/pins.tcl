@@ -1,6 +1,7 @@
 # pins
 # intensities enter beside the dispatcher and calls leave beside the call registers, at the
-# spine's two ends. reset, scan and AXI pins face the channel between u_caller1 and u_caller2.
+# spine's two ends. reset, scan and AXI pins face the channel between u_caller1 and u_caller2,
+# except scan_in, whose only loads are u_caller0's scan pins: it faces the channel beside u_caller0.
 source flow/common/pin_rows.tcl
 source flow/euphonium/geometry.tcl
 
@@ -29,7 +30,7 @@ lassign [geometry::partition_size] width
 set channel_middle [expr {$channel_west + $width + $geometry::channel / 2}]
 set control {
   {rst_n}
-  {scan_en scan_in scan_out}
+  {scan_en scan_out}
   {s_axi_aresetn}
   {s_axi_awvalid s_axi_awready s_axi_awaddr}
   {s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb}
@@ -38,5 +39,10 @@ set control {
   {s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}
 }
 pin_rows::place $control south [expr {$channel_middle - [pin_rows::length $control $pitch $gap] / 2}] $pitch $gap
+
+lassign [geometry::origin 0 south] channel_west
+set channel_middle [expr {$channel_west + $width + $geometry::channel / 2}]
+set scan {{scan_in}}
+pin_rows::place $scan south [expr {$channel_middle - [pin_rows::length $scan $pitch 0] / 2}] $pitch 0
 
 pin_rows::check_all_placed

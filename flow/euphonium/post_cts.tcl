@@ -115,6 +115,55 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict set ::sta_pins [sta::sta_to_db_pin $pin] $pin
 }
 
+# a tree below each copied clock gate. the copies drive their registers directly, since the tree
+# builder never saw their outputs: in euphonium-route-6 two copies in lane 1's reciprocal drove 24
+# and 26 registers at 203 ps of clock slew (typical corner). each copy gets a buffer for every
+# group of up to eight of its registers, at the group's centre, with the groups taken west to east.
+set copy_master [lindex $::env(CTS_BUF_LIST) end]
+set copy_buffers 0
+foreach inst [$::block getInsts] {
+  if {![string match "clone_*" [$inst getName]] || ![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::sta_pins $iterm]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  if {$groups < 2} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [dict get $::sta_pins $iterm]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $copy_master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]] \
+      -buffer_name clk_copy_tree_$copy_buffers -net_name clk_copy_tree_${copy_buffers}_out
+    [[lindex $group 0 2] getNet] setSigType CLOCK
+    incr copy_buffers
+  }
+}
+if {$copy_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "post_cts: $copy_buffers buffers below the copied clock gates"
+
 proc tree_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "CKINV*" $master]}]

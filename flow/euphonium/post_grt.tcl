@@ -13,15 +13,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ahead of the timing repair. ahead of the design repair, in a window of its own, the design
 # repair then stopped on an inconsistent parasitics state (EST-0104) on the trial.
 source flow/euphonium/channel_buffers.tcl
-lassign [geometry::origin 1 south] channel_west
 lassign [geometry::partition_size] width
-set channel_x [expr {$channel_west + $width + $geometry::channel / 2.0}]
+set channel_xs {}
+foreach column {0 1 2} {
+  lassign [geometry::origin $column south] channel_west
+  lappend channel_xs [expr {$channel_west + $width + $geometry::channel / 2.0}]
+}
 global_route -start_incremental
-set crossing [channel_buffers::run $channel_x [expr {$channel_x - 150.0}] [expr {$channel_x + 150.0}] \
-  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]]
+set crossing [channel_buffers::run $channel_xs [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
-puts "post_grt: $crossing nets across the middle channel, $channel_buffers::count buffers at its ends"
+puts "post_grt: $crossing nets across the channels, $channel_buffers::count buffers at their ends"
 
 estimate_parasitics -global_routing
 # no gate cloning (it copied 14 gates here in euphonium-route-3): the clock gates that lost their
