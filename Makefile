@@ -74,6 +74,11 @@ placed_checks = $(foreach sdc,$(2),$(call orfs,$(1)) RUN_SCRIPT=flow/common/chec
 	CHECK_SDC=$(sdc) run >/dev/null || { tail -n 20 $(call logs,$(1))/check_$(basename $(notdir $(sdc))).log; exit 1; }; \
 	tail -n 8 $(call logs,$(1))/check_$(basename $(notdir $(sdc))).log;)
 
+# $(call eco,LEVEL): the last violations mended on the routed database (flow/common/eco.tcl)
+eco_tcl = flow/common/eco.tcl
+eco = $(call orfs,$(1)) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run >/dev/null || \
+	{ tail -n 20 $(call logs,$(1))/5_4_eco.log; exit 1; }; grep "^eco:" $(call logs,$(1))/5_4_eco.log
+
 # scripts that the hooks source, which no variable names
 floorplan_tcl = flow/common/scan_swap.tcl flow/common/pin_rows.tcl
 place_tcl = flow/common/spares.tcl flow/common/scan_stitch.tcl
@@ -108,7 +113,10 @@ $(eval $(call stage,caller,grt,grt,cts,,\
 $(eval $(call stage,caller,route,route,grt,,\
 	$(call orfs,caller) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-$(eval $(call stage,caller,final,final,route,,\
+$(eval $(call stage,caller,eco,route,route,$(eco_tcl),\
+	$(call eco,caller)))
+
+$(eval $(call stage,caller,final,final,eco,,\
 	$(call orfs,caller) do-finish do-gds && $(call cells,caller,6_final.odb,final)))
 
 # the partition's views, from the routed block with its extracted parasitics, or from the placed
@@ -147,7 +155,7 @@ $(eval $(call stage,euphonium,synth,synth,,,\
 $(eval $(call stage,euphonium,floorplan,floorplan,synth,constraints/euphonium_ports.sdc $(floorplan_tcl) flow/euphonium/geometry.tcl,\
 	cp constraints/euphonium_flow.sdc $(call results,euphonium)/1_synth.sdc && $(call orfs,euphonium) do-floorplan))
 
-$(eval $(call stage,euphonium,place,place,floorplan,constraints/euphonium_ports.sdc $(place_tcl),\
+$(eval $(call stage,euphonium,place,place,floorplan,constraints/euphonium_ports.sdc $(place_tcl) flow/common/post_global_place.tcl,\
 	$(call orfs,euphonium) do-place && $(call cells,euphonium,3_place.odb,place)))
 
 $(eval $(call stage,euphonium,check,place,place,flow/common/check_placed.tcl $(wildcard constraints/euphonium_*.sdc),\
@@ -162,9 +170,12 @@ $(eval $(call stage,euphonium,grt,grt,cts,,\
 $(eval $(call stage,euphonium,route,route,grt,,\
 	$(call orfs,euphonium) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
+$(eval $(call stage,euphonium,eco,route,route,$(eco_tcl),\
+	$(call eco,euphonium)))
+
 # the GDS merge takes in the routed partition's layout. it is named here, for this stage alone:
 # as ADDITIONAL_GDS in the config it would change GDS_FILES, which every stage's key covers
-$(eval $(call stage,euphonium,final,final,route,$(call results,caller)/6_final.gds,\
+$(eval $(call stage,euphonium,final,final,eco,$(call results,caller)/6_final.gds,\
 	$(call orfs,euphonium) ADDITIONAL_GDS=$(call results,caller)/6_final.gds do-finish do-gds && \
 	$(call cells,euphonium,6_final.odb,final)))
 
