@@ -31,12 +31,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/euphonium/pre_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/euphonium/reset_register.tcl
 
 include flow/common/settings.mk
-
-# the AXI region comes out after global placement, ahead of the spares and scan stitching
-export POST_GLOBAL_PLACE_TCL = flow/euphonium/post_global_place.tcl
 
 # clock tree: the partitions get a trunk of their own, and the top's trees are delayed to them.
 # clock nets take M5 to M7, so that the trunk's long runs along the spine lie on M6

@@ -73,31 +73,5 @@ if {!$clear} {
 $register setOrient [$spine_row getOrient]
 $register setLocation $x [$row_box yMin]
 $register setPlacementStatus FIRM
-puts [format "pre_place: %s at %.3f %.3f" [$register getName] [expr {double($x) / $dbu}] \
+puts [format "reset_register: %s at %.3f %.3f" [$register getName] [expr {double($x) / $dbu}] \
   [expr {double([$row_box yMin]) / $dbu}]]
-
-# AXI slave
-# the AXI slave is kept in the south margin beside its pins, across the middle channel's foot.
-# left free, the placer put about a tenth of its cells in the spine, and the read data path from
-# u_window crossed the channel three times, each through a channel buffer with up to 357 ps of
-# input slew (-44.6 ps at placement, -100.9 ps at global routing in euphonium-route-7's first pass)
-set axi_cells {}
-foreach inst [$block getInsts] {
-  if {[string match "u_axi_slave/*" [$inst getName]]} {
-    lappend axi_cells $inst
-  }
-}
-if {![llength $axi_cells]} {
-  utl::error FLW 927 "no cells of u_axi_slave"
-}
-set core [$block getCoreArea]
-set half_width 150.0
-set region [odb::dbRegion_create $block axi_slave]
-odb::dbBox_create $region [expr {$target_x - round($half_width * $dbu)}] [$core yMin] \
-  [expr {$target_x + round($half_width * $dbu)}] [expr {round($geometry::south * $dbu)}]
-set group [odb::dbGroup_create $region axi_slave]
-foreach inst $axi_cells {
-  $group addInst $inst
-}
-puts [format "pre_place: %d cells of u_axi_slave in the south margin within %.0f um of the middle channel" \
-  [llength $axi_cells] $half_width]
