@@ -74,11 +74,13 @@ $(eval $(call layout_case,euphonium,utilization,layout_channels))
 $(eval $(call layout_case,euphonium,chains,layout_top_chains))
 
 .PHONY: layout-cases caller-layout-cases euphonium-layout-cases
-caller-layout-cases: caller-layout-case-layout_slvt caller-layout-case-layout_empty_core \
-  caller-layout-case-layout_spares caller-layout-case-layout_chains
+caller_layout_cases = layout_slvt layout_empty_core layout_spares layout_chains
+euphonium_layout_cases = layout_channels layout_top_chains
+
+caller-layout-cases: $(addprefix caller-layout-case-,$(caller_layout_cases))
 	@echo "every caller layout check fails on its faulty case, as it must"
 
-euphonium-layout-cases: euphonium-layout-case-layout_channels euphonium-layout-case-layout_top_chains
+euphonium-layout-cases: $(addprefix euphonium-layout-case-,$(euphonium_layout_cases))
 	@echo "the euphonium channel and chain checks fail on their faulty cases, as they must"
 
 layout-cases: caller-layout-cases euphonium-layout-cases

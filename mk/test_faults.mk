@@ -19,7 +19,7 @@ bench-fault-$(1):
 	mkdir -p $(FAULT_DIR)/$(1)
 	cp -r rtl $(FAULT_DIR)/$(1)/rtl
 	patch -s -p1 -d $(FAULT_DIR)/$(1) < $(FAULT_CASES)/$(1).patch
-	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $$(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --Mdir $(FAULT_DIR)/$(1)/obj --top-module $$(call bench_top,$(2)) -o bench \
 	  tb/models/*.sv tb/models/*.v $$(addprefix $(FAULT_DIR)/$(1)/,$$(call design_files,$(2))) $$(call bench_files,$(2)) \
 	  > $(FAULT_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(FAULT_DIR)/$(1)/build.log; exit 1; }
