@@ -155,7 +155,7 @@ $(eval $(call stage,euphonium,synth,synth,,,\
 $(eval $(call stage,euphonium,floorplan,floorplan,synth,constraints/euphonium_ports.sdc $(floorplan_tcl) flow/euphonium/geometry.tcl,\
 	cp constraints/euphonium_flow.sdc $(call results,euphonium)/1_synth.sdc && $(call orfs,euphonium) do-floorplan))
 
-$(eval $(call stage,euphonium,place,place,floorplan,constraints/euphonium_ports.sdc $(place_tcl) flow/common/post_global_place.tcl,\
+$(eval $(call stage,euphonium,place,place,floorplan,constraints/euphonium_ports.sdc $(place_tcl),\
 	$(call orfs,euphonium) do-place && $(call cells,euphonium,3_place.odb,place)))
 
 $(eval $(call stage,euphonium,check,place,place,flow/common/check_placed.tcl $(wildcard constraints/euphonium_*.sdc),\
