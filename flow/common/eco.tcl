@@ -61,6 +61,10 @@ proc path_cells {min_max count} {
 
 lassign [report_state before] setup hold
 set swaps 0
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # setup: faster flavours along the failing paths, while hold stays met
 for {set round 0} {$round < 10 && $setup < 0} {incr round} {
@@ -115,5 +119,21 @@ if {$swaps == 0} {
   exit
 }
 report_state after
-puts "eco: $swaps cells changed flavour, no wire moved"
-write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the swaps go onto a fresh copy of the routed database. extraction rewrites the wires of the
+# database it runs on, and written from this session, euphonium-route-9 had 23,090 minimum-area
+# violations on M2 and ten wires missing from its GDS at sign-off
+set swapped {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend swapped [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_3_fillcell.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach {name master} $swapped {
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/5_route.odb
+puts "eco: [expr {[llength $swapped] / 2}] cells changed flavour, no wire moved"
