@@ -1,90 +1,130 @@
 Metal stepping
 ==============
 
-The base revision ships without two changes, which go into a metal-only stepping: the
-accumulation floor in ``caller`` and the singular-fit flag at the top. Each must map
-onto the spare cells within 20 um of its logic and use 30 spare gates or fewer. Both
-were tried on the base RTL and on the placed base databases before RTL freeze. Each is
-a patch in ``eco/`` that ``make eco`` applies to a copy of the tree, with vectors
-written again by the patched model.
+The stepping adds two changes to the routed base revision by metal and via layers
+alone: the accumulation floor in ``caller`` and the singular-fit flag at the top. Each
+change is built from the spare groups that the base already holds, so every instance
+keeps its place and master. The base RTL and flow scripts are not edited. Each change
+is an RTL patch in ``eco/``, and a script applies the same logic to the routed base
+database.
 
-The accumulation floor gates the four accumulator enables with ``update_below_half``,
-so a cluster whose largest posterior is below one half (R < 32768) adds nothing to any
-sum. The singular-fit flag registers a one-cycle pulse in the solver when a solve keeps
-any component for a non-positive determinant, and sets ``STATUS.SINGULAR`` (bit 3),
-which is cleared by writing one.
-
-Provisions in the base
-----------------------
-
-``update_below_half`` drives nothing in the base, and the floorplan's removal of dead
-logic took it and ``below_half`` out of the first routed partition (run
-``caller-route-1``). The flow now keeps the register through the floorplan. Each spare
-group has two scan flops on the ungated clock, a tie cell and two sets of NAND2, NOR2,
-INV, AOI21, OAI21, AO22 and XOR2 cells with their inputs tied low.
-
-Spare cells needed
-------------------
-
-The added logic is found by comparing the base and patched modules down to generic
-gates, mapped onto the spare masters and proved equal to the gates it replaces
-(``eco/count_spares.py``).
+Changes
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - NAND2x1
-     - NOR2x1
-     - INVx1
-     - AOI21x1
-     - OAI21x1
-     - SDFHx1
-     - total (limit 30)
+     - level
+     - logic in the stepping
+     - spare cells
    * - accumulation floor
-     - 1
-     - 4
-     - 6
-     - 0
-     - 3
-     - 2
-     - 16
+     - ``caller``
+     - ``update[k]`` of each component is gated by ``update_below_half`` ahead of the
+       OR with the clear that drives the accumulator clock gate's enable
+     - 4 NOR2x1
    * - singular-fit flag
-     - 2
-     - 4
-     - 3
-     - 3
-     - 0
-     - 2
-     - 14
+     - ``euphonium``
+     - a solver register set by a solve that keeps any component for a non-positive
+       determinant, ``STATUS[3]`` with its clear, and bit 3 of the register read data
+     - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 INVx1, 2 SDFHx1
 
-The counts are upper bounds. AO22x1 is never used, and four inverters of the floor can
-be replaced by the QN pins of the update registers.
+The limit is 30 spare gates a change, flops included.
 
-Spare cells within reach
-------------------------
+Accumulation floor
+~~~~~~~~~~~~~~~~~~
 
-Unused spare cells were counted within 20 um (Manhattan, centre to centre) of the
-registers that each change touches (``eco/spare_reach.tcl``), on the placed databases
-of ``caller-route-1`` and of the top in ``euphonium-cts-1``.
+The base keeps ``below_half`` and ``update_below_half`` in the product stage, so the
+floor needs only the AND of each registered ``update[k]`` with the inverse of
+``update_below_half``. ``update[k]`` is the inverted QN of its register, so the AND is
+one NOR2 of that QN and ``update_below_half``. Its output takes every load of
+``update[k]``, which is the OR with the clear ahead of the clock gate. The inverter
+that drove ``update[k]`` is left without a load.
+
+Singular-fit flag
+~~~~~~~~~~~~~~~~~
+
+A spare flop beside the solver's ``zero_weight`` register holds ``singular``. Its D is
+the AND of the reset, ``solved`` and the OR of the four ``kept_singular`` bits, taken
+from the same nets as the D of ``zero_weight``. A second spare flop beside
+``status[2]`` holds ``STATUS[3]``. It is set by the flag, held, and cleared by a write
+of one to bit 3 in the cycle in which the other bits clear, with the clear and reset
+nets taken from the gates of ``status[2]``. An event in the clear's cycle wins. Bit 3
+of the register read data becomes the OR of its old value and ``STATUS[3]`` while the
+index is 3. Both flops hold the true value, as the RTL's registers do, and their users
+take the inverted QN.
+
+Rules
+-----
+
+Each spare is the free spare of its kind nearest to its targets, the registers or
+gates whose logic it changes, and must lie within 20 um (Manhattan, centre to centre)
+of each of them. A spare is free while every input but the scan and clock pins is on
+its group's tie net. The spare inputs leave their ties, the touched nets lose their
+wires and are routed again (incremental global routing, then detailed routing).
+Nothing is placed, moved, resized or removed.
+
+The spare count is taken from the stepping layout against the base, as the spares
+whose inputs left their ties or whose outputs were connected. The same script fails
+when an instance is added, removed, moved or given another master, when a used spare
+lies farther than 20 um from every design cell that it serves (directly or through
+other spares), and when no spare was used.
+
+Flow
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - targets
-     - spread of targets
-     - unused within 20 um
-   * - ``caller``
-     - ``update[3:0]``, the four accumulator clock gates, ``reciprocal[16:15]``
-     - 68.6 um
-     - 14 each of NAND2x1, NOR2x1, INVx1, OAI21x1 and SDFHx1
-   * - ``euphonium``
-     - the four lane ``singular`` registers, ``zero_weight``, ``STATUS[2:0]``
-     - 104.5 um
-     - 12 NAND2x1, 11 NOR2x1, 12 INVx1, 12 AOI21x1, 23 SDFHx1
+   * - target
+     - result
+   * - ``make stepping-trees``
+     - copies of the work tree in ``build/stepping/tree``: ``base``, ``caller`` (floor)
+       and ``euphonium`` (both changes), with vectors written again by the patched model
+   * - ``make stepping-count``
+     - the logic that each patch adds, by module, mapped onto spare masters
+   * - ``make stepping-synth-caller``, ``make stepping-synth-euphonium``
+     - the patched RTL synthesized with the base's settings, for the equivalence check
+   * - ``make stepping-caller``
+     - the change on the routed partition, the final report, GDS, the three timing
+       views and the LEF in ``build/stepping/caller``, and the spare count
+   * - ``make stepping-euphonium``
+     - the same for the top, with the stepping partition's views and GDS
+   * - ``make stepping-cases``
+     - the spare count on a layout with planted faults, which must fail
+   * - ``make stepping-enable-slack``
+     - setup slack into the four accumulator clock gates' enables, on sign-off's
+       slow-corner extraction of the stepping partition, which must be at least 100 ps
+   * - ``make stepping-signoff-caller``, ``make stepping-signoff-euphonium``
+     - sign-off of each level
 
-Both changes can be mapped onto spare cells within reach at both levels.
+The detailed router works over the whole block, however few nets lost their wires,
+and can stop with DRT-1231 on a pin of a net that the change did not touch. The
+script then destroys the wires of the nets that the router named and routes once
+more. ``STEPPING_REROUTE.euphonium`` names the two such pins of the top's base, so
+that their nets lose their wires ahead of the first attempt.
+
+``STEPPING_CALLER_BASE`` and ``STEPPING_TOP_BASE`` name the routed bases. They
+default to the flow's own results, and may name a copy while a level is being
+routed again. The top's GDS merge takes the stepping partition's GDS.
+
+The timing views of the stepping partition are written as the base's are: one corner
+per session, from the flow's SDC, which sets no driving cell on ``clk``.
+
+Sign-off
+--------
+
+Each level has a configuration of its own with the locked limits of its base and a
+``[frozen]`` table that keeps ports, clock tree, placement, base layers, pins, pin
+order and outline against the base database. Its goals hold the added, removed,
+resized and moved cells at zero. ``files.synth`` is the synthesized patched RTL, so
+the equivalence checks prove each change against its RTL.
+
+The benches read their vectors from ``tests/cases`` at the root, and the patched
+model writes other vectors, so sign-off runs inside the patched copy of the tree,
+whose ``build`` links to the project's build folder. The lock check has no locked
+copy there, so it runs on its own in the checkout. The record check writes the copy's
+figures, since the project's record has no row for the stepping yet.
 
 Simulation
 ----------
@@ -92,32 +132,23 @@ Simulation
 .. list-table::
    :header-rows: 1
 
-   * - design
-     - bench
-     - result
-   * - floor
-     - partition, every run
-     - pass
-   * - flag
-     - top level, every run
-     - pass
-   * - both changes
-     - partition and top level
-     - pass
-   * - base RTL, floor vectors
-     - partition ``corner`` runs
-     - fail, as expected
-   * - base top RTL, flag bench
-     - top ``corner`` run
-     - fail, as expected
+   * - level
+     - run
+     - covers
+   * - ``caller``
+     - ``corner`` (with and without gaps and stalls)
+     - a subtile with clusters whose largest posterior is below one half, whose sums
+       and final mixture follow the patched model
+   * - ``euphonium``
+     - ``corner``
+     - ``STATUS.SINGULAR`` set by a solve that keeps a component for a non-positive
+       determinant, held while ``ZERO_WT`` is cleared, and cleared by writing one
+   * - ``euphonium``
+     - ``corner``
+     - the clear against a new event: the subtile that sets the flag is run again from
+       its seed, its stream moved by bisection until its last event falls in the
+       cycle in which the clear acts, and one cycle either side. The bit must be
+       cleared for earlier events and kept from that cycle on, with one change.
 
-Only the ``corner`` case has clusters whose largest posterior is below one half.
-
-Not covered by the trial
-------------------------
-
-No ECO script was run on the databases, and no patched netlist was checked for
-equivalence or timed. The clock-gate enables have about 490 ps of setup slack at
-placement, estimated with ideal clocks and without OCV. The clear of
-``STATUS.SINGULAR`` against an event in the same cycle is not tested. The reach counts
-take each target alone, although the targets of one change lie up to 104.5 um apart.
+Every run passes on the patched RTL and, in the ``gatesim`` check, on the
+synthesized and final netlists.

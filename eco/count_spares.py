@@ -129,8 +129,8 @@ def run_yosys(script_text, folder, stem, seconds):
 
 # each changed module alone, down to generic gates, with every other module a blackbox and
 # every flop a plain one, so that enables and resets are gates that a spare flop needs too.
-# keep attributes are dropped, because the flow's floorplan removes logic that drives nothing
-# whatever the RTL asks, and the base database holds only what is left.
+# keep attributes stay, because the flow keeps such registers through the floorplan, and the
+# floor's update_below_half is in the routed base.
 def elaborate(job):
     tree, files, module, libraries, folder, stem, seconds = job
     others = set(MACROS)
@@ -144,7 +144,6 @@ def elaborate(job):
     lines += [
         "read_slang " + " ".join(slang),
         "setattr -unset init",
-        "setattr -unset keep",
         f"hierarchy -check -top {module}",
         f"synth -top {module} -flatten -noabc",
         "dfflegalize -cell $_DFF_P_ x",

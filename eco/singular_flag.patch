@@ -29,10 +29,10 @@ index 7929412..8258db4 100644
  Each instance samples ``ITER`` when it starts a subtile. A write to ``ITER`` while a
  subtile is in progress changes the next subtile on each instance, not the current one.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 048f3a7..556226d 100644
+index 2330b87..b7da025 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -296,8 +296,9 @@ and computes:
+@@ -300,8 +300,9 @@ and computes:
  A component with W or D keeps its previous parameters, and the parameter burst says
  which. SH puts the larger of ``A`` and ``C`` between 2\ :sup:`14` and 2\ :sup:`15`, so that
  |B| stays below 2\ :sup:`16` for any positive-definite fit. The determinant test has
@@ -45,7 +45,7 @@ index 048f3a7..556226d 100644
  Memories
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 2e7ba47..69c755a 100644
+index b4fb73f..0c1fdf2 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -93,7 +93,7 @@ clouds, where the runner-up's posterior is neither one nor zero.
@@ -168,7 +168,7 @@ index f553761..32ae7c3 100644
          params_valid <= !params_last;
          word_count <= word_count + 4'd1;
 diff --git a/tb/euphonium_tb.sv b/tb/euphonium_tb.sv
-index 47789a5..1f7709d 100644
+index 47789a5..106689c 100644
 --- a/tb/euphonium_tb.sv
 +++ b/tb/euphonium_tb.sv
 @@ -24,6 +24,7 @@ module euphonium_tb;
@@ -265,7 +265,7 @@ index 47789a5..1f7709d 100644
    task automatic test_corner();
      case_vectors vectors;
      vectors = cases["corner"];
-@@ -1205,8 +1213,11 @@ module euphonium_tb;
+@@ -1205,8 +1213,99 @@ module euphonium_tb;
      check_register(STATUS_ADDRESS, 32'h0);
      run_jobs(vectors.jobs, estimated_cycles(vectors.jobs), "final mixture");
      if (!vectors.zero_weight) fail("corner vectors keep no component for zero weight, so STATUS.ZERO_WT is not exercised");
@@ -275,10 +275,98 @@ index 47789a5..1f7709d 100644
      write_register(STATUS_ADDRESS, ZERO_WT);
 +    check_register(STATUS_ADDRESS, SINGULAR);
 +    write_register(STATUS_ADDRESS, SINGULAR);
++    check_register(STATUS_ADDRESS, 32'h0);
++    singular_sweep(vectors);
++  endtask
++
++  // one run of a subtile from its seed, with a write of SINGULAR to STATUS at a fixed edge and the
++  // stream started lead cycles before that edge, plus offset; kept says whether the bit stayed set
++  task automatic singular_trial(case_vectors vectors, subtile_job job, int lead, int offset, output bit kept,
++                                output int distance);
++    logic [31:0] data;
++    logic [1:0] response;
++    int axi_edge;
++    int start;
++    subtile_job alone [$];
++    alone.push_back(job);
++    write_register(STATUS_ADDRESS, 32'hF);
++    write_row(job.instance_number, job.address, seed_in(vectors, job));
++    expect_job(job);
++    clk_step();
++    axi_edge = next_aclk_edge() + lead + 80;
++    fork
++      begin
++        wait_for_cycle(axi_edge - lead + offset);
++        start = cycle;
++        stream_job(job);
++      end
++      begin
++        wait_for_cycle(axi_edge - 2);
++        axi_write_now(STATUS_ADDRESS, SINGULAR, 4'hF, response);
++      end
++    join
++    wait_calls_done(estimated_cycles(alone));
++    axi_read(STATUS_ADDRESS, data, response);
++    kept = (data & SINGULAR) != 0;
++    distance = start - write_accept_edge;
++  endtask
++
++  // the clear against the flag's event: the subtile whose solve keeps a component for a
++  // non-positive determinant is run again until its last event falls in the cycle in which the
++  // clear acts, found by bisection on the lead, and then one cycle either side of it
++  task automatic singular_sweep(case_vectors vectors);
++    subtile_job job;
++    bit kept;
++    int distance;
++    int low;
++    int high;
++    int offsets [$];
++    bit outcome [$];
++    int changes;
++    job = null;
++    foreach (vectors.jobs[j]) begin
++      if (job != null) break;
++      singular_trial(vectors, vectors.jobs[j], 0, 64, kept, distance);
++      if (kept) job = vectors.jobs[j];
++    end
++    if (job == null) begin
++      fail("no corner subtile sets STATUS.SINGULAR when run alone, so the clear against its event is not tested");
++      return;
++    end
++    low = 0;
++    high = estimated_cycles(vectors.jobs);
++    singular_trial(vectors, job, high, 0, kept, distance);
++    if (kept) fail($sformatf("SINGULAR sweep: an event more than %0d cycles after the stream was still set", high));
++    while (high - low > 1) begin
++      int middle;
++      middle = (low + high) / 2;
++      singular_trial(vectors, job, middle, 0, kept, distance);
++      if (kept) low = middle;
++      else high = middle;
++    end
++    for (int offset = -3; offset <= 3; offset++) begin
++      singular_trial(vectors, job, low, offset, kept, distance);
++      offsets.push_back(distance);
++      outcome.push_back(kept);
++    end
++    changes = 0;
++    for (int k = 1; k < outcome.size(); k++) begin
++      if (outcome[k] != outcome[k - 1]) changes++;
++      if (outcome[k - 1] && !outcome[k]) begin
++        fail($sformatf("SINGULAR sweep: the event of a stream %0d edges from the clearing write was lost, one at %0d edges was kept",
++                       offsets[k], offsets[k - 1]));
++      end
++    end
++    if (outcome[0] || !outcome[outcome.size() - 1] || changes != 1) begin
++      fail($sformatf("SINGULAR sweep: expected cleared events first and kept events after, %0d changes", changes));
++    end
++    $display("SINGULAR: subtile %0d, its event is kept from a stream %0d edges from the clearing write, cleared at %0d",
++             job.index, offsets[3], offsets[2]);
++    write_register(STATUS_ADDRESS, 32'hF);
      check_register(STATUS_ADDRESS, 32'h0);
    endtask
  
-@@ -1218,7 +1229,7 @@ module euphonium_tb;
+@@ -1218,7 +1317,7 @@ module euphonium_tb;
      if (response !== OKAY || data !== expected) begin
        fail($sformatf("%s: STATUS expected %08h, seen %08h response %0d", what, expected, data, response));
      end
@@ -287,7 +375,7 @@ index 47789a5..1f7709d 100644
      check_register(STATUS_ADDRESS, 32'h0);
    endtask
  
-@@ -1467,8 +1478,8 @@ module euphonium_tb;
+@@ -1467,8 +1566,8 @@ module euphonium_tb;
      words.push_back({1'b1, header_word(6, 2)});
      run_after(words, 1, synthetic_job(33 * INSTANCES + 6, 24, seed), LAST_ERR, "missing in_last");
  
@@ -298,7 +386,7 @@ index 47789a5..1f7709d 100644
      check_register(STATUS_ADDRESS, 32'h0);
      check_idle_status(32'h0);
      check_row(1, 30, seed, "mixture after ITER = 0");
-@@ -1707,7 +1718,7 @@ module euphonium_tb;
+@@ -1707,7 +1806,7 @@ module euphonium_tb;
      stream_jobs(others);
      wait_calls_done(estimated_cycles(vectors.jobs));
      check_finals(vectors.jobs, "final mixture after reset");
@@ -307,7 +395,7 @@ index 47789a5..1f7709d 100644
    endtask
  
    task automatic stream_after_reset(subtile_job job, int expected_edge, ref bit hold);
-@@ -2091,7 +2102,7 @@ module euphonium_tb;
+@@ -2091,7 +2190,7 @@ module euphonium_tb;
        logic [1:0] response;
        int axi_edge;
        int taken;

@@ -1,0 +1,141 @@
+# solver: a register beside zero_weight that a solve sets for one cycle when it keeps any
+# component for a non-positive determinant. the spare flop has only QN, so the flag's users
+# take it inverted.
+set zero_weight [spare::instance {u_solver/zero_weight\$.*}]
+set zero_gate [spare::driver [spare::pin_net $zero_weight D]]
+
+# the zero-weight register's D gate is the AND of the reset, solved and the OR of
+# kept_zero_weight, so the two inputs that do not read kept_zero_weight give reset and solved
+set solve_terms {}
+foreach net [spare::input_nets $zero_gate] {
+  if {![spare::reads $net {u_solver/kept_zero_weight*} 2]} {
+    lappend solve_terms $net
+  }
+}
+if {[llength $solve_terms] != 2} {
+  utl::error ECO 20 "[$zero_gate getName] has [llength $solve_terms] inputs besides kept_zero_weight, not reset and solved"
+}
+set kept {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend kept [spare::copy_near [spare::net "u_solver/kept_singular\\\[$k\\\]"] $zero_weight]
+}
+
+set low [spare::take NOR2x1 [list $zero_weight]]
+spare::drive $low A [lindex $kept 0]
+spare::drive $low B [lindex $kept 1]
+spare::output $low Y [spare::new_net u_solver/no_singular_low]
+
+set high [spare::take NOR2x1 [list $zero_weight]]
+spare::drive $high A [lindex $kept 2]
+spare::drive $high B [lindex $kept 3]
+spare::output $high Y [spare::new_net u_solver/no_singular_high]
+
+set idle [spare::take NAND2x1 [list $zero_weight]]
+spare::drive $idle A [lindex $solve_terms 0]
+spare::drive $idle B [lindex $solve_terms 1]
+spare::output $idle Y [spare::new_net u_solver/solve_idle]
+
+set next [spare::take AOI21x1 [list $zero_weight]]
+spare::drive $next A1 [spare::pin_net $low Y]
+spare::drive $next A2 [spare::pin_net $high Y]
+spare::drive $next B [spare::pin_net $idle Y]
+spare::output $next Y [spare::new_net u_solver/singular_next]
+
+set singular [spare::take SDFHx1 [list $zero_weight]]
+spare::drive $singular D [spare::pin_net $next Y]
+set singular_n [spare::pin_net $singular QN]
+
+# STATUS.SINGULAR: status[3] is set by the flag and cleared by writing one to bit 3, as the
+# other bits are. the clear and the reset are taken from the gates of status[2].
+set status2 [spare::instance {u_registers/status\[2\]\$.*}]
+set status1 [spare::instance {u_registers/status\[1\]\$.*}]
+
+proc keep_gate {status} {
+  set gate [spare::driver [spare::pin_net $status D]]
+  set held [spare::pin_net $status QN]
+  foreach net [spare::input_nets $gate] {
+    if {[lsearch -exact [spare::input_nets [spare::driver $net]] $held] >= 0} {
+      return [list $gate $net [spare::driver $net]]
+    }
+  }
+  utl::error ECO 21 "no gate of [$status getName] holds its own QN"
+}
+
+lassign [keep_gate $status2] next_gate2 keep2 hold_gate2
+lassign [keep_gate $status1] next_gate1 keep1 hold_gate1
+set clear {}
+foreach net [spare::input_nets $hold_gate2] {
+  if {[lsearch -exact [spare::input_nets $hold_gate1] $net] >= 0} {
+    lappend clear $net
+  }
+}
+set reset {}
+foreach net [spare::input_nets $next_gate2] {
+  if {$net ne $keep2 && ![spare::reads $net zero_weight 2]} {
+    lappend reset $net
+  }
+}
+if {[llength $clear] != 1 || [llength $reset] != 1} {
+  utl::error ECO 22 "status\[2\] gives [llength $clear] clear and [llength $reset] reset nets"
+}
+set write_data [spare::copy_near [spare::net "register_write_data\\\[3\\\]"] $status2]
+
+set status3 [spare::take SDFHx1 [list $status2]]
+set status3_n [spare::pin_net $status3 QN]
+
+set hold [spare::take AOI21x1 [list $status2]]
+spare::drive $hold A1 $write_data
+spare::drive $hold A2 [lindex $clear 0]
+spare::drive $hold B $status3_n
+spare::output $hold Y [spare::new_net u_registers/singular_hold]
+
+set hold_n [spare::take INVx1 [list $status2]]
+spare::drive $hold_n A [spare::pin_net $hold Y]
+spare::output $hold_n Y [spare::new_net u_registers/singular_hold_n]
+
+set reset_n [spare::take INVx1 [list $status2]]
+spare::drive $reset_n A [lindex $reset 0]
+spare::output $reset_n Y [spare::new_net u_registers/singular_reset]
+
+set status_next [spare::take AOI21x1 [list $status2]]
+spare::drive $status_next A1 $singular_n
+spare::drive $status_next A2 [spare::pin_net $hold_n Y]
+spare::drive $status_next B [spare::pin_net $reset_n Y]
+spare::output $status_next Y [spare::new_net u_registers/singular_next]
+spare::drive $status3 D [spare::pin_net $status_next Y]
+
+# read: bit 3 of STATUS (index 3) joins the read data of the other registers
+set read_data [spare::net "register_read_data\\\[3\\\]"]
+set read_gate [spare::driver $read_data]
+set index {}
+for {set k 0} {$k < 3} {incr k} {
+  lappend index [spare::copy_near [spare::net "register_index\\\[$k\\\]"] $read_gate]
+}
+
+set low_index [spare::take NAND2x1 [list $read_gate]]
+spare::drive $low_index A [lindex $index 0]
+spare::drive $low_index B [lindex $index 1]
+spare::output $low_index Y [spare::new_net u_registers/index_low_n]
+
+set selected [spare::take NOR2x1 [list $read_gate]]
+spare::drive $selected A [spare::pin_net $low_index Y]
+spare::drive $selected B [lindex $index 2]
+spare::output $selected Y [spare::new_net u_registers/status_read]
+
+set status3_true [spare::take INVx1 [list $read_gate $status3]]
+spare::drive $status3_true A $status3_n
+spare::output $status3_true Y [spare::new_net u_registers/singular_status]
+
+# the loads move before the new gate reads the old net
+set read_new [spare::new_net u_registers/read_data_3]
+spare::move_loads $read_data $read_new
+
+set joined [spare::take AOI21x1 [list $read_gate]]
+spare::drive $joined A1 [spare::pin_net $selected Y]
+spare::drive $joined A2 [spare::pin_net $status3_true Y]
+spare::drive $joined B $read_data
+spare::output $joined Y [spare::new_net u_registers/read_data_3_n]
+
+set read_out [spare::take INVx1 [list $read_gate]]
+spare::drive $read_out A [spare::pin_net $joined Y]
+spare::output $read_out Y $read_new

@@ -1,0 +1,85 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source eco/spare_cells.tcl
+
+read_db $::env(STEPPING_BASE)
+source $::env(FASTROUTE_TCL)
+set spare::radius $::env(STEPPING_RADIUS)
+
+set before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+
+foreach change $::env(STEPPING_CHANGES) {
+  puts "change $change"
+  source $change
+}
+spare::report
+
+# the router can stop on a pin without an access point (DRT-1231) on a net that the change did
+# not touch; such nets, named by a pin in STEPPING_REROUTE, lose their wires too
+foreach name [split [expr {[info exists ::env(STEPPING_REROUTE)] ? $::env(STEPPING_REROUTE) : ""}]] {
+  if {$name eq ""} {
+    continue
+  }
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm [string range $name [expr {$split + 1}] end]] eq "NULL"} {
+    puts "reroute: no pin $name in this base"
+    continue
+  }
+  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+  puts "reroute: [$net getName]"
+  spare::touch $net
+}
+
+# wires of every net whose pins changed, so that only these are routed again
+set destroyed 0
+foreach net $spare::touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "stepping: [llength $spare::used] spare cells, [llength $spare::touched] nets touched, $destroyed wires destroyed"
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/stepping_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+
+# one more attempt after DRT-1231, with the wires of the nets that the router named destroyed too.
+# the names are read back from this run's log, the only place where the router gives them.
+if {[catch {detailed_route {*}$route_args} message]} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set pins {}
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $log]] {
+    lappend pins $name
+  }
+  close $log
+  set again 0
+  foreach name [lsort -unique $pins] {
+    set split [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL" && [$inst findITerm [string range $name [expr {$split + 1}] end]] ne "NULL"} {
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "reroute after DRT-1231: [$net getName]"
+        incr again
+      }
+    }
+  }
+  if {$again == 0} {
+    utl::error ECO 12 "detailed routing failed: $message"
+  }
+  detailed_route {*}$route_args
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/stepping_antennas.log
+if {![design_is_routed]} {
+  utl::error ECO 10 "the stepping has unrouted nets"
+}
+if {[llength [[ord::get_db_block] getInsts]] != $before} {
+  utl::error ECO 11 "the instance count changed from $before"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
