@@ -86,6 +86,26 @@ last column is described in :doc:`verification` and in ``runs/``.
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge through the clock gates, so shift hops into gated registers get no hold repair but are timed at sign-off.
      - The flow's SDC leaves ``scan_en`` free, and the sign-off SDCs hold it by case analysis in each mode.
      - sign-off hold in ``shift`` at FF: +1.1 ps in ``caller-route-2``
+   * - R15
+     - serious
+     - A single wire setting for every clock net would estimate the trees below the roots, the channel runs to the margin roots, the ``aclk`` trunk and the clock pin's net as 0.16 um wires. The ``aclk`` spine registers would then arrive about 74 ps late after routing, with the skew near 115 ps and every crossing between the two clocks short of hold by as much.
+     - Only the named wide trunk nets would be estimated as wide wires, and their estimate is compared with extraction before the budget relies on it. The comparison showed that the platform's extraction rules hold one width a layer, so a 0.16 um M6 run extracts exactly as a 0.032 um one (2,377.8 against 2,376.3 ohm for 200 um). The wide trunk therefore gains nothing at sign-off, and the flow keeps the default width.
+     - ``make rcx-width``; flat clock check of ``euphonium-route-9``
+   * - R16
+     - serious
+     - A partition tree cut to 200 ps leaves the top's leaves behind, since they arrive 204 ps (median) to 262 ps (latest) after the partitions' pins before any delay, and the delay steps can only add delay. About 230 leaves would be late and the skew about 103 ps.
+     - The partition keeps its tree, and its latency is never set below what the top's trees reach on the placed top.
+     - flat clock check (insertion and skew over both clocks and both levels) of ``euphonium-route-9`` with ``caller-route-3``
+   * - R17
+     - minor
+     - The west margin's 164 um run is the clock pin's own net at the default width, so there is no wide run to gain on M7, and a buffer at the pin costs 24 ps.
+     - Wide runs would be the spine's alone, on M6. With R15's finding none is used.
+     - ``make rcx-width``
+   * - R18
+     - minor
+     - The flow's clock figures already carry the 5% late derate, so a budget stated without derate counted it twice and understated the allowance.
+     - Every clock budget is stated in derated figures, as the flow and the flat check measure them.
+     - flat clock check at SS with derate, ``euphonium-route-9``
    * - S1
      - serious
      - With the clock defined at its port and top registers delayed by about 567 ps to match the partitions, a ``call_`` output budget of 500 ps counted from the pin cannot be met.

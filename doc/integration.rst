@@ -20,7 +20,7 @@ routed base meets neither. The chip's clock plan must take the insertion that th
 present in the table below. Every figure is taken at the slow corner with the 5% late
 derate. The flat figures come from the project's clock tree check in the functional
 mode, with a ``BUFx4_ASAP7_75t_R`` driving each pin, which with the pin's wire brings
-the first loads to 47.6 ps (``clk``) and 67.8 ps (``s_axi_aclk``) after the pin. The
+the first loads to 47.6 ps (``clk``) and 66.4 ps (``s_axi_aclk``) after the pin. The
 tree stage's figure is taken with the flow's constraints, which drive no clock pin.
 
 .. list-table::
@@ -32,24 +32,24 @@ tree stage's figure is taken with the flow's constraints, which drive no clock p
      - run
    * - ``clk``
      - 4,783 in the top
-     - 539.8 to 653.8 ps, routed
-     - ``euphonium-route-6``, flat over both levels
+     - 548.3 to 674.9 ps, routed
+     - ``euphonium-route-9``, flat over both levels
    * - ``clk``
      - 43,440 in the eight partitions, SRAMs included
-     - 572.5 to 613.3 ps, routed
-     - ``euphonium-route-6``, flat over both levels
+     - 577.1 to 616.0 ps, routed
+     - ``euphonium-route-9``, flat over both levels
    * - ``clk``
      - the eight partitions' clock pins
-     - 353.5 ps, on the flow's estimates at the tree stage
-     - ``euphonium-route-6``
+     - 353.8 ps, on the flow's estimates at the tree stage
+     - ``euphonium-route-9``
    * - ``clk``
      - all of the above
-     - 114.0 ps skew
-     - ``euphonium-route-6``, flat over both levels
+     - 126.6 ps skew
+     - ``euphonium-route-9``, flat over both levels
    * - ``s_axi_aclk``
      - 101 in the top
-     - 615.1 to 654.7 ps, routed, 39.5 ps skew
-     - ``euphonium-route-6``, flat over both levels
+     - 612.8 to 678.8 ps, routed, 66.0 ps skew
+     - ``euphonium-route-9``, flat over both levels
 
 Inside the partition the registers see ``clk`` at a mean of 253.3 ps after its clock
 pin at the slow corner (235.1 to 269.1 ps), 190.0 ps at the typical corner and
@@ -60,7 +60,7 @@ Port budgets
 
 Every input and output is timed against the mean clock arrival at the top's
 registers, and sign-off holds the registers on port paths close to that mean (port
-skew, which run ``euphonium-route-6`` passes). The chip's clock tree must therefore
+skew, which run ``euphonium-route-9`` misses by 8.3 ps at one of 213 port registers). The chip's clock tree must therefore
 deliver the neighbours' clocks balanced to the insertion delay that the block's timing
 view publishes. The budget is the delay outside the block. Every minimum delay is 0,
 every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF.

@@ -204,6 +204,54 @@ only shows what hold repair will face. Cells exclude taps.
      - 37,080
      - 5,213 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-7``
+     - ``euphonium``
+     - df4f131
+     - global routing (stopped)
+     - −100.9 ps
+     - −1,670 ps
+     - +10.0 ps
+     - 0
+     - not routed
+     - not read
+     - not read
+     - not read
+   * - ``euphonium-route-8``
+     - ``euphonium``
+     - df4f131
+     - tree stage (stopped)
+     - −191.1 ps in the stage's repair
+     - −28,722 ps
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - not read
+   * - ``euphonium-route-9``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run; project checks
+     - −100.9 ps at global routing, −136.1 ps routed, −98.5 ps after the ECO stage (flow), −87.9 ps (sign-off)
+     - −1,670 ps at global routing, −501 ps after the ECO stage (flow), −385 ps (sign-off)
+     - +10.0 ps at global routing, −10.3 ps routed, −6.6 ps after the ECO stage (flow), +3.2 ps (sign-off, at FF)
+     - 0
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 37,056
+     - 5,188 um\ :sup:`2`
+     - not read
+   * - ``stepping-1``
+     - ``caller``
+     - df4f131 with the accumulation floor
+     - ECO on ``caller-route-3``; sign-off run
+     - +12.0 ps (sign-off)
+     - 0
+     - +1.1 ps (sign-off)
+     - not read
+     - 0 (router); sign-off drc passes
+     - not read
+     - not read
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -211,7 +259,10 @@ Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_route_2.rst`` (which also holds the trials ``euphonium-cts-2``) and
 ``euphonium_route_3.rst`` (``euphonium-route-3``, ``euphonium-route-4`` and the trial
 ``euphonium-place-3``), ``euphonium_route_5.rst`` (``euphonium-route-5``,
-``euphonium-route-6`` and the trials of the trunk and the tree between them). The routed top (``euphonium-route-6``) is shown in
+``euphonium-route-6`` and the trials of the trunk and the tree between them),
+``euphonium_route_7.rst`` (``euphonium-route-7`` to ``-9``, the ECO stage and the width
+trial of the extraction rules) and ``stepping_1.rst`` (the metal stepping). The routed
+top (``euphonium-route-9``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

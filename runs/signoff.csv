@@ -12,15 +12,15 @@ caller,synth_cells,54437
 caller,timed_endpoints,22906
 caller,wire_length_um,319147
 euphonium,bench_subtile_cycles,21219
-euphonium,cell_area_um2,5212.79
+euphonium,cell_area_um2,5188.05
 euphonium,core_area_um2,255165
 euphonium,die_area_um2,257559
 euphonium,excepted_endpoints,0
 euphonium,exceptions,2
-euphonium,hold_slack_ns,-0.031643
+euphonium,hold_slack_ns,0.000264
 euphonium,period_ns,1
-euphonium,power_mw,425.583
-euphonium,setup_slack_ns,-0.097896
+euphonium,power_mw,10.8938
+euphonium,setup_slack_ns,-0.08795
 euphonium,synth_cells,28604
-euphonium,timed_endpoints,21018
-euphonium,wire_length_um,533066
+euphonium,timed_endpoints,21014
+euphonium,wire_length_um,529087
