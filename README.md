@@ -27,7 +27,9 @@ buffers; its levels check passed once the partition's sign-off had been repeated
 the partition's regenerated GDS. Hold is met at every corner. Equiv, rtl, gatesim, power, ir, routing, drc
 and lvs pass, and every scan chain of both levels shifts. The clock insertion limit
 is out of reach of this trunk and the partition's own latency, and the flat checks
-over both levels fail with it. The top's metal stepping is not finished. Release 1.0
+over both levels fail with it. The top's metal stepping was made on a copy of
+`euphonium-route-6`, not yet on the flow's current top, and `make signoff` does not yet
+sign off the steppings. Release 1.0
 is not marked, since the top is not signed off. What is open is listed in
 `signoff/pending`, each with its figure and cause.
 
@@ -55,7 +57,7 @@ channels, and the narrow west and south margins.
 | static IR drop | 1.5% per level | `caller` 0.30%; top 1.22% on VDD, 1.36% on VSS with the partitions' power (sign-off's ir check, supplies ideal at the top's M7 pins) | `caller-route-3`, `euphonium-route-9` |
 | power | no limit | `caller` 51.8 mW; top 425.4 mW in all, the eight partitions included | `caller-route-3`, `euphonium-route-9` |
 | spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um; top 8.44% of cell area, worst cell 15.1 um | `caller-route-3`, `euphonium-route-9` |
-| metal-stepping changes | at most 30 spare gates each | accumulation floor 4 spare NOR2 cells in the routed partition; singular-fit flag not yet applied to a routed top | `stepping-1` |
+| metal-stepping changes | at most 30 spare gates each | accumulation floor 4 spare NOR2 cells in the routed partition, SIGNOFF PASS; singular-fit flag 15 spare cells on a copy of `euphonium-route-6`, equivalent to its patched RTL, failing only the base's own slack, clocks and electrical misses | `stepping-1` |
 | accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics | `caller-route-3`, `make enable-slack` |
 | channels between partitions | at most 12 um | 10.8 um | `euphonium-route-9` |
 | mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | `caller` 100%, 100%; top 30 of 30, 17 of 20; lines 99.8%, branches 98.9% | `signoff --only mutants,coverage` |
