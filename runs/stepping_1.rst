@@ -170,8 +170,7 @@ no figure for the record check. No single run of the top covers every check.
 The top was stepped from the copy of ``euphonium-route-6``, not from the flow's own
 top, which is being routed again. ``make stepping-euphonium`` with the default base
 repeats it on that database, and ``STEPPING_REROUTE.euphonium`` names pins of the old
-one. The KLayout XOR of the front-end and middle-of-line layers between the base and
-stepping GDS belongs to the hand-off and was not run here. The record check wrote the
+one. The record check wrote the
 stepping figures into the patched copy of the tree only, since the project's record
 has no stepping rows. The lock check is N/A inside the copy and passed in the
 checkout.
@@ -182,3 +181,21 @@ cycle is the first kept or the last cleared, since the event's cycle is not seen
 outside the design. The accumulation floor's enables have 316.8 ps of setup slack at
 the slow corner at the least (``make stepping-enable-slack``), but the worst path into
 each enable starts at the reset pipeline, so the update path's own slack was not read.
+
+Layer XOR
+---------
+
+The front-end and middle-of-line layers of the base and stepping GDS were compared
+flat with ``scripts/gds_xor.py`` (metal and via layers left out, as the layer map names
+them). Both are empty:
+
+.. code-block:: text
+
+   make stepping-xor-caller      gds_xor: PASS, 17 layers compared, no difference (48 s, 2 threads)
+   make stepping-xor-euphonium XOR_EUPHONIUM_BASE=<copy of euphonium-route-6>/6_final.gds XOR_THREADS=8
+                                 gds_xor: PASS, 17 layers compared, no difference, 190 s
+
+Each run also compares the placements of the 48 SRAM instances, whose cells are empty
+in the GDS. ``make stepping-xor-case`` fails on a copy of the partition's base GDS with
+one NAND2 moved by a site (13 layers differ, all inside the cell) and on one with an
+SRAM moved, as it must.
