@@ -152,3 +152,14 @@ Simulation
 
 Every run passes on the patched RTL and, in the ``gatesim`` check, on the
 synthesized and final netlists.
+
+Layers
+------
+
+A metal-only stepping must leave every front-end and middle-of-line layer as it was.
+``scripts/gds_xor.py`` compares those layers of the base and stepping GDS flat, after
+the merge, and lists the metal and via layers that it leaves out with the layer map's
+name for each. It also compares the placements of the SRAMs, whose cells are empty in
+the GDS, and fails on a layer that it cannot classify. ``make stepping-xor`` runs it at
+both levels, and ``make stepping-xor-case`` shows it failing on a cell moved by one
+site and on a moved SRAM.
