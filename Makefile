@@ -164,7 +164,7 @@ $(eval $(call stage,euphonium,check,place,place,flow/common/check_placed.tcl $(w
 $(eval $(call stage,euphonium,cts,cts,place,constraints/euphonium_ports.sdc $(euphonium_cts_tcl),\
 	$(call orfs,euphonium) do-cts))
 
-$(eval $(call stage,euphonium,grt,grt,cts,,\
+$(eval $(call stage,euphonium,grt,grt,cts,flow/euphonium/channel_buffers.tcl flow/euphonium/geometry.tcl,\
 	$(call orfs,euphonium) do-5_1_grt))
 
 $(eval $(call stage,euphonium,route,route,grt,,\

@@ -7,12 +7,18 @@
 # global routing, which places its buffers on that shortest path, did not mend them. with a
 # buffer at each end, the run along the channel is driven, and what lies beyond either end is
 # again a wire that the estimate sees as routed.
+# a port's buffer, beside its pin at the channel's foot, serves as the buffer at the foot: an
+# input's buffer takes the channel buffers' master and drives the run itself, and an output's
+# buffer is the run's load. with the AXI slave in the spine (euphonium-route-10), a second buffer
+# at the foot for each of its port nets overfilled the margin's tracks beside the middle channel,
+# and global routing stopped on congestion (GRT-0232).
 source flow/euphonium/geometry.tcl
 
 namespace eval channel_buffers {
   variable block
   variable dbu
   variable count 0
+  variable port_ends 0
 
   proc location {iterm} {
     variable dbu
@@ -40,6 +46,15 @@ namespace eval channel_buffers {
     $inst setPlacementStatus PLACED
     incr count
     return $output
+  }
+
+  # a buffer between a port and the logic: its other pin's net has the port
+  proc port_buffer {inst pin} {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm $pin] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
   }
 
   # every channel: a net whose margin end (its driver, or each group of its loads) lies nearest
@@ -87,7 +102,16 @@ namespace eval channel_buffers {
       }
       if {$driver_side eq "margin" && [llength $spine_loads] > 0} {
         set x [lindex $channel_xs $driver_channel]
-        set far [buffer [buffer $net $x $foot_y $master] $x $mouth_y $master]
+        set inst [$driver getInst]
+        if {[port_buffer $inst A]} {
+          if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+          }
+          set far [buffer $net $x $mouth_y $master]
+          incr ::channel_buffers::port_ends
+        } else {
+          set far [buffer [buffer $net $x $foot_y $master] $x $mouth_y $master]
+        }
         foreach iterm $spine_loads {
           $iterm connect $far
         }
@@ -95,7 +119,18 @@ namespace eval channel_buffers {
       } elseif {$driver_side eq "spine" && [dict size $margin_loads] > 0} {
         dict for {channel loads} $margin_loads {
           set x [lindex $channel_xs $channel]
-          set far [buffer [buffer $net $x $mouth_y $master] $x $foot_y $master]
+          set ports 1
+          foreach iterm $loads {
+            if {![port_buffer [$iterm getInst] Y]} {
+              set ports 0
+            }
+          }
+          if {$ports} {
+            set far [buffer $net $x $mouth_y $master]
+            incr ::channel_buffers::port_ends
+          } else {
+            set far [buffer [buffer $net $x $mouth_y $master] $x $foot_y $master]
+          }
           foreach iterm $loads {
             $iterm connect $far
           }

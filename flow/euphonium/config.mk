@@ -35,6 +35,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/euphonium/reset_register.tcl
 
 include flow/common/settings.mk
 
+# after global placement: the AXI slave into the spine, then spares and scan chains
+export POST_GLOBAL_PLACE_TCL = flow/euphonium/post_global_place.tcl
+
 # clock tree: the partitions get a trunk of their own, and the top's trees are delayed to them.
 # clock nets take M5 to M7, so that the trunk's long runs along the spine lie on M6
 export MIN_CLK_ROUTING_LAYER = M5

@@ -169,6 +169,160 @@ proc tree_buffer {inst} {
   return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "CKINV*" $master]}]
 }
 
+# long clock nets. a clock net whose estimated slew at a register or gate clock pin exceeds 40 ps
+# at the slow corner is split: its loads are cut into groups of at most 40 um of half perimeter,
+# taken west to east, the group nearest the driver stays on the net, and every other group gets
+# a buffer of its own at its centre, driven from the net. a net still too slow after that has its
+# loads halved by count the same way, once. in euphonium-route-9 ten nets, each below one gate
+# or at a root with its registers spread over 60 to 190 um, failed sign-off's clock slew limit of
+# 60 ps at the typical corner (63 to 186 ps). their estimates at the slow corner here were 60 to
+# 126 ps, and of all nets routed the worst came out 1.6 times its estimate.
+# this runs after the balancing below, since moving a late leaf onto its root loads the root's
+# net. run before the balancing as well, on a trial, it made each split's far half a late leaf,
+# which then moved onto its root: 50 leaves moved (20 without it) and the latest leaf came at
+# 923.0 ps against 709.8 ps. halving each slow net's loads by distance, in up to eight rounds,
+# stacked buffers on the margins' spare flops, whose leaves run along the margins, and brought
+# them to 1.08 ns (euphonium-route-10's first tree stage).
+set ::split_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 1]]
+set ::split_buffers 0
+
+# the slow clock nets: {net driver loads}, with the worst estimated slew at a clock pin
+proc slow_clock_nets {bound} {
+  set slow {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set loads {}
+    set worst 0.0
+    set skip 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set skip 1
+        }
+        lappend loads $iterm
+        if {[dict exists $::sta_pins $iterm]} {
+          set slew [get_property [dict get $::sta_pins $iterm] slew_max]
+          if {$slew ne "" && $slew * 1e-12 > $worst} {
+            set worst [expr {$slew * 1e-12}]
+          }
+        }
+      }
+    }
+    if {$skip || $driver eq "NULL" || [llength $loads] < 2 || $worst <= $bound} {
+      continue
+    }
+    if {[regexp {^a?clk_trunk_} [$driver getName]]} {
+      continue
+    }
+    if {![tree_buffer $driver] && ![string match "ICG*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend slow [list $net $driver $loads]
+  }
+  return $slow
+}
+
+# groups of loads: {x y iterm} lists, west to east, each within the given half perimeter, or the
+# loads halved by count when the span is 0
+proc clock_load_groups {loads span} {
+  set items {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set items [lsort -integer -index 0 $items]
+  if {$span == 0} {
+    set half [expr {[llength $items] / 2}]
+    return [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]]
+  }
+  set groups {}
+  set group {}
+  foreach item $items {
+    lassign $item x y
+    set candidate [concat $group [list $item]]
+    set xs [lmap entry $candidate {lindex $entry 0}]
+    set ys [lmap entry $candidate {lindex $entry 1}]
+    if {[llength $group] > 0 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+      lappend groups $group
+      set group [list $item]
+    } else {
+      set group $candidate
+    }
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc split_slow_clock_nets {bound} {
+  set split 0
+  set dbu [$::block getDbUnitsPerMicron]
+  foreach span [list [expr {round(40.0 * $dbu)}] 0] {
+    set slow [slow_clock_nets $bound]
+    foreach entry $slow {
+      lassign $entry net driver loads
+      set groups [clock_load_groups $loads $span]
+      if {[llength $groups] < 2} {
+        continue
+      }
+      # the group whose centre lies nearest the driver keeps the net
+      lassign [$driver getLocation] driver_x driver_y
+      set centres {}
+      set nearest 0
+      set nearest_distance ""
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+          incr sum_x [lindex $item 0]
+          incr sum_y [lindex $item 1]
+        }
+        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest [llength $centres]
+          set nearest_distance $distance
+        }
+        lappend centres $centre
+      }
+      foreach group $groups centre $centres k [lsearch -all $groups *] {
+        if {$k == $nearest} {
+          continue
+        }
+        set name "clk_split_$::split_buffers"
+        set inst [odb::dbInst_create $::block $::split_master $name]
+        set output [odb::dbNet_create $::block "${name}_out"]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        foreach item $group {
+          [lindex $item 2] connect $output
+        }
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+        incr ::split_buffers
+      }
+      incr split
+    }
+    estimate_parasitics -placement
+  }
+  set worst 0.0
+  set worst_pin ""
+  dict for {iterm pin} $::sta_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin "[get_full_name $pin] on [[$iterm getNet] getName]"
+    }
+  }
+  return [list $split $::split_buffers $worst $worst_pin]
+}
+
 # the sinks below a net, through buffers and inverters: {registers gates}, as database pins
 proc tree_sinks {net} {
   set registers {}
@@ -538,6 +692,13 @@ puts [format "post_cts: %d clk registers of the top at %.1f ps (%.1f to %.1f ps)
 set aclk_net [[$::block findBTerm s_axi_aclk] getNet]
 delay_loads $aclk_net * [clock_arrival::register_pins aclk] 0.0 [expr {$leaf_target - 25e-12}] aclk_delay
 balance_leaves [list $aclk_net] $leaf_target aclk_leaf_delay
+
+lassign [split_slow_clock_nets 40e-12] split buffers worst worst_pin
+puts [format "post_cts: %d long clock nets split by %d buffers, worst clock pin slew %.1f ps at %s" $split $buffers $worst $worst_pin]
+set clk_pins [clock_arrival::register_pins clk]
+lassign [clock_arrival::summary $clk_pins slow] count clk_mean low high
+puts [format "post_cts: after the splits, %d clk registers of the top at %.1f ps (%.1f to %.1f ps)" $count \
+  [expr {$clk_mean * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}]]
 
 # the trunk from here on
 foreach net [$::block getNets] {

@@ -23,7 +23,7 @@ global_route -start_incremental
 set crossing [channel_buffers::run $channel_xs [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
-puts "post_grt: $crossing nets across the channels, $channel_buffers::count buffers at their ends"
+puts "post_grt: $crossing nets across the channels, $channel_buffers::count buffers at their ends, $channel_buffers::port_ends ends at a port's buffer"
 
 estimate_parasitics -global_routing
 # no gate cloning (it copied 14 gates here in euphonium-route-3): the clock gates that lost their
@@ -38,6 +38,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+# slew and capacitance misses left on the estimate, for the run's record
+report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # the clock trunk's buffers and roots are dont_touch from the tree on, and global_connect skips
