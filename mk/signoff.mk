@@ -19,7 +19,12 @@ project-checks: caller-final euphonium-final
 	    EUPHONIUM_LAYOUT_ODB=$(call results,euphonium)/6_final.odb || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "project checks failed:$$failed"; exit 1; }
 
-# the levels in order, so that the top's run reads the partition's verdict
-signoff: signoff-caller
-	$(MAKE) --no-print-directory signoff-euphonium
-	$(MAKE) --no-print-directory project-checks
+# both revisions of both levels: the base levels in order, so that the top's run reads the
+# partition's verdict, the project's checks, then the metal stepping (both ECOs on the routed
+# bases, their sign-off and the layer XOR of base and stepping GDS). every step runs, and the
+# target fails after the last if any failed
+signoff_steps = signoff-caller signoff-euphonium project-checks stepping stepping-xor
+signoff:
+	@failed=""; for step in $(signoff_steps); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }

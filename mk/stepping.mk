@@ -16,10 +16,12 @@ stepping_patches.euphonium = eco/accumulation_floor.patch eco/singular_flag.patc
 stepping_base.caller = $(STEPPING_CALLER_BASE)
 stepping_base.euphonium = $(STEPPING_TOP_BASE)
 
-# pins on nets that the router could not reach on the top of euphonium-route-6 (DRT-1231)
-# unless their wires were destroyed too
-STEPPING_REROUTE.euphonium ?= u_solver/g_lane\[2\].u_lane/u_multiplier/b_held\[22\]$$$$_DFF_P_/D \
-	u_solver/u_subtract/align_shift\[4\]$$$$_SDFF_PP1_/SI
+# pins on nets whose wires are destroyed with the touched nets, for a base on which the router
+# stops with DRT-1231 on a net that the change did not touch. the ECO script retries once with
+# the pins that the router names, so none is named ahead; on the copy of euphonium-route-6 these
+# were u_solver/g_lane[2].u_lane/u_multiplier/b_held[22]$_DFF_P_/D and
+# u_solver/u_subtract/align_shift[4]$_SDFF_PP1_/SI
+STEPPING_REROUTE.euphonium ?=
 
 # $(call stepping_orfs,LEVEL,WORK): ORFS for one level, in a work folder of the stepping's own
 stepping_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -132,19 +134,26 @@ stepping-cases:
 # and STEPPING_TOP_SIGNOFF another folder for the rest
 STEPPING_TOP_SIGNOFF ?= $(STEPPING)/signoff-euphonium
 
+# $(call stepping_record,NAME,TREE): the figures that a stepping run recorded in its tree's
+# runs/signoff.csv replace that name's rows in the checkout's
+stepping_record = { grep -v '^$(1),' $(CURDIR)/runs/signoff.csv; grep '^$(1),' $(CURDIR)/$(STEPPING)/tree/$(2)/runs/signoff.csv; } \
+	  >$(CURDIR)/runs/signoff.csv.new && mv $(CURDIR)/runs/signoff.csv.new $(CURDIR)/runs/signoff.csv
+
 # sign-off inside the patched trees, each with the configuration as it stands in the checkout;
 # the lock check needs the checkout itself, so it runs there on its own
 stepping-signoff-caller: $(STEPPING)/tree/caller/.done
 	cp signoff/caller_stepping.toml $(STEPPING)/tree/caller/signoff/
 	signoff run signoff/caller_stepping.toml --only lock --out $(STEPPING)/signoff-caller-lock
 	cd $(STEPPING)/tree/caller && signoff run signoff/caller_stepping.toml --record -D base=$(dir $(STEPPING_CALLER_BASE)) \
-	  --out $(STEPPING)/signoff-caller -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS)
+	  --out $(STEPPING)/signoff-caller -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS); \
+	  status=$$?; $(call stepping_record,caller_stepping,caller) && exit $$status
 
 stepping-signoff-euphonium: $(STEPPING)/tree/euphonium/.done
 	cp signoff/euphonium_stepping.toml $(STEPPING)/tree/euphonium/signoff/
 	signoff run signoff/euphonium_stepping.toml --only lock --out $(STEPPING)/signoff-euphonium-lock
 	cd $(STEPPING)/tree/euphonium && signoff run signoff/euphonium_stepping.toml --record -D base=$(dir $(STEPPING_TOP_BASE)) \
-	  --out $(STEPPING_TOP_SIGNOFF) -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS)
+	  --out $(STEPPING_TOP_SIGNOFF) -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS); \
+	  status=$$?; $(call stepping_record,euphonium_stepping,euphonium) && exit $$status
 
 # setup slack into the accumulator clock gates' enables, on sign-off's slow-corner extraction of
 # the stepping partition
