@@ -12,15 +12,15 @@ caller,synth_cells,54437
 caller,timed_endpoints,22906
 caller,wire_length_um,319147
 euphonium,bench_subtile_cycles,21219
-euphonium,cell_area_um2,5188.05
+euphonium,cell_area_um2,5301.1
 euphonium,core_area_um2,255165
 euphonium,die_area_um2,257559
 euphonium,excepted_endpoints,0
 euphonium,exceptions,2
-euphonium,hold_slack_ns,0.000264
+euphonium,hold_slack_ns,-0.001772
 euphonium,period_ns,1
-euphonium,power_mw,10.8938
-euphonium,setup_slack_ns,-0.08795
+euphonium,power_mw,425.72
+euphonium,setup_slack_ns,0.006593
 euphonium,synth_cells,28604
-euphonium,timed_endpoints,21014
-euphonium,wire_length_um,529087
+euphonium,timed_endpoints,21016
+euphonium,wire_length_um,568150
