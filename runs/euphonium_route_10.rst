@@ -237,10 +237,10 @@ partition was not rebuilt.
      - ``euphonium-route-9``
      - ``euphonium-route-10``
    * - setup, SS / TT / FF
-     - −87.9 / +39.1 / passed
+     - −87.9 / +39.1 / +110.1 ps
      - +6.6 / +149.9 / +183.6 ps
    * - hold, SS / TT / FF
-     - passed / passed / +3.2 ps
+     - +3.9 / +1.6 / +0.3 ps
      - +11.6 / +7.7 / −1.8 ps (one endpoint: ``rst_n`` to the first core reset stage)
    * - clock slew at TT (60 ps)
      - 186.1 ps, 54 pins over
