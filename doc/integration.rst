@@ -32,24 +32,24 @@ tree stage's figure is taken with the flow's constraints, which drive no clock p
      - run
    * - ``clk``
      - 4,783 in the top
-     - 548.3 to 674.9 ps, routed
-     - ``euphonium-route-9``, flat over both levels
+     - 549.8 to 707.4 ps, routed
+     - ``euphonium-route-10``, flat over both levels
    * - ``clk``
      - 43,440 in the eight partitions, SRAMs included
-     - 577.1 to 616.0 ps, routed
-     - ``euphonium-route-9``, flat over both levels
+     - 580.9 to 618.5 ps, routed
+     - ``euphonium-route-10``, flat over both levels
    * - ``clk``
      - the eight partitions' clock pins
      - 353.8 ps, on the flow's estimates at the tree stage
-     - ``euphonium-route-9``
+     - ``euphonium-route-10``
    * - ``clk``
      - all of the above
-     - 126.6 ps skew
-     - ``euphonium-route-9``, flat over both levels
+     - 157.6 ps skew
+     - ``euphonium-route-10``, flat over both levels
    * - ``s_axi_aclk``
      - 101 in the top
-     - 612.8 to 678.8 ps, routed, 66.0 ps skew
-     - ``euphonium-route-9``, flat over both levels
+     - 545.4 to 585.0 ps, routed, 39.5 ps skew
+     - ``euphonium-route-10``, flat over both levels
 
 Inside the partition the registers see ``clk`` at a mean of 253.3 ps after its clock
 pin at the slow corner (235.1 to 269.1 ps), 190.0 ps at the typical corner and
@@ -60,7 +60,7 @@ Port budgets
 
 Every input and output is timed against the mean clock arrival at the top's
 registers, and sign-off holds the registers on port paths close to that mean (port
-skew, which run ``euphonium-route-9`` misses by 8.3 ps at one of 213 port registers). The chip's clock tree must therefore
+skew, which run ``euphonium-route-10`` meets). The chip's clock tree must therefore
 deliver the neighbours' clocks balanced to the insertion delay that the block's timing
 view publishes. The budget is the delay outside the block. Every minimum delay is 0,
 every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF.

@@ -24,3 +24,15 @@ euphonium,setup_slack_ns,0.006593
 euphonium,synth_cells,28604
 euphonium,timed_endpoints,21016
 euphonium,wire_length_um,568150
+caller_stepping,cell_area_um2,8294.75
+caller_stepping,core_area_um2,25360.1
+caller_stepping,die_area_um2,26059.2
+caller_stepping,excepted_endpoints,0
+caller_stepping,exceptions,2
+caller_stepping,hold_slack_ns,0.00114
+caller_stepping,period_ns,1
+caller_stepping,power_mw,51.8188
+caller_stepping,setup_slack_ns,0.012022
+caller_stepping,synth_cells,54505
+caller_stepping,timed_endpoints,22906
+caller_stepping,wire_length_um,319268
