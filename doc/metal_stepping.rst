@@ -101,8 +101,9 @@ Flow
 The detailed router works over the whole block, however few nets lost their wires,
 and can stop with DRT-1231 on a pin of a net that the change did not touch. The
 script then destroys the wires of the nets that the router named and routes once
-more. ``STEPPING_REROUTE.euphonium`` names the two such pins of the top's base, so
-that their nets lose their wires ahead of the first attempt.
+more. ``STEPPING_REROUTE.euphonium`` names such a pin of the top's base
+(``euphonium-route-10``), so that its net loses its wires ahead of the first attempt:
+the router named it only after two full passes.
 
 ``STEPPING_CALLER_BASE`` and ``STEPPING_TOP_BASE`` name the routed bases. They
 default to the flow's own results, and may name a copy while a level is being
@@ -123,8 +124,9 @@ the equivalence checks prove each change against its RTL.
 The benches read their vectors from ``tests/cases`` at the root, and the patched
 model writes other vectors, so sign-off runs inside the patched copy of the tree,
 whose ``build`` links to the project's build folder. The lock check has no locked
-copy there, so it runs on its own in the checkout. The record check writes the copy's
-figures, since the project's record has no row for the stepping yet.
+copy there, so it runs on its own in the checkout. The record check writes the
+copy's ``runs/signoff.csv``, and the make target then puts the stepping's rows into the
+checkout's.
 
 Simulation
 ----------

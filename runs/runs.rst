@@ -240,6 +240,18 @@ only shows what hold repair will face. Cells exclude taps.
      - 37,056
      - 5,188 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-10``
+     - ``euphonium``
+     - df4f131
+     - GDS; sign-off run; project checks
+     - −61.0 ps at global routing, −112.7 ps routed, +6.6 ps after the ECO stage (flow), +6.6 ps (sign-off)
+     - −128 ps at global routing, 0 (sign-off)
+     - +2.3 ps at global routing, −1.0 ps routed, −0.5 ps after the ECO stage (flow), −1.8 ps (sign-off, at FF)
+     - 0
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 37,518
+     - 5,301 um\ :sup:`2`
+     - 83.8% (cells, taps and partitions over the core)
    * - ``stepping-1``
      - ``caller``
      - df4f131 with the accumulation floor
@@ -261,8 +273,9 @@ Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium-place-3``), ``euphonium_route_5.rst`` (``euphonium-route-5``,
 ``euphonium-route-6`` and the trials of the trunk and the tree between them),
 ``euphonium_route_7.rst`` (``euphonium-route-7`` to ``-9``, the ECO stage and the width
-trial of the extraction rules) and ``stepping_1.rst`` (the metal stepping). The routed
-top (``euphonium-route-9``) is shown in
+trial of the extraction rules), ``euphonium_route_10.rst`` (``euphonium-route-10`` and the
+trials of its tree stage), ``stepping_1.rst`` and ``stepping_2.rst`` (the metal
+stepping). The routed top (``euphonium-route-10``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.
