@@ -10,8 +10,13 @@ SIGNOFF PASS at both levels is sign-off.
 
 ``make signoff`` builds both levels from the sources to GDS, writes the partition's
 views from its routed database, runs ``signoff run`` on each level in both modes
-(``func`` and ``shift``), and then runs the project's own checks. ``-D results=FOLDER``
-judges a copy of a level's results instead of the flow's folder.
+(``func`` and ``shift``), and then runs the project's own checks. It goes on to the
+metal stepping: both changes as ECOs on the routed bases, their spare counts, the
+stepping partition's views, ``signoff run`` on ``signoff/caller_stepping.toml`` and
+``signoff/euphonium_stepping.toml``, and the layer XOR of base and stepping GDS at
+both levels (``doc/metal_stepping.rst``). Every step runs, and the target fails after
+the last if any failed. ``-D results=FOLDER`` judges a copy of a level's results
+instead of the flow's folder.
 
 Configuration
 -------------

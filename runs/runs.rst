@@ -264,6 +264,18 @@ only shows what hold repair will face. Cells exclude taps.
      - not read
      - not read
      - not read
+   * - ``stepping-2``
+     - ``euphonium``
+     - df4f131 with both changes
+     - ECO on ``euphonium-route-10``; sign-off run
+     - +7.6 ps (sign-off)
+     - 0
+     - −1.8 ps (sign-off, at FF)
+     - not read
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 37,518
+     - 5,301 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,

@@ -36,3 +36,16 @@ caller_stepping,setup_slack_ns,0.012022
 caller_stepping,synth_cells,54505
 caller_stepping,timed_endpoints,22906
 caller_stepping,wire_length_um,319268
+euphonium_stepping,bench_subtile_cycles,21219
+euphonium_stepping,cell_area_um2,5301.1
+euphonium_stepping,core_area_um2,255165
+euphonium_stepping,die_area_um2,257559
+euphonium_stepping,excepted_endpoints,0
+euphonium_stepping,exceptions,2
+euphonium_stepping,hold_slack_ns,-0.001778
+euphonium_stepping,period_ns,1
+euphonium_stepping,power_mw,425.729
+euphonium_stepping,setup_slack_ns,0.007575
+euphonium_stepping,synth_cells,28637
+euphonium_stepping,timed_endpoints,21020
+euphonium_stepping,wire_length_um,568558

@@ -62,3 +62,61 @@ them:
 
 The partition's XOR of ``stepping-1`` stands (17 layers, no difference), since neither
 of its GDS changed.
+
+Sign-off of the top's stepping
+------------------------------
+
+``make stepping-signoff-euphonium`` (12 jobs, 44 minutes, drc 39 of them) ran every
+check in one run, inside the patched tree, against the frozen base of
+``euphonium-route-10``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL euphonium_stepping (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+The three checks that fail are the base's own misses at the same pins: hold −1.8 ps at
+FF from ``rst_n`` to the first core reset stage (−1.77 ps in the base), clock slew
+72.9 ps at TT on the same ten pins, data slew 0.376 ns at SS on the same 44 pins. The
+run began before ``signoff/pending`` named the stepping, so it ends in FAIL rather
+than OPEN; the rows now take ``euphonium*`` as the name. Equivalence to the synthesized
+patched RTL was proved for all 114 outputs, 4,496 register next states, 4,312 clocks
+and resets and 1,168 macro inputs (with ``scan_en`` at 0, ``scan_out`` not compared).
+The frozen table holds ports, clock tree, placement, base layers, pins, pin order and
+outline unchanged, and the goals no cell added, removed, resized or moved; 301 nets
+were rerouted. drc passed on 522 of the die's 2,607 windows, with no marker outside
+the 16 rules that stock blocks break too, and lvs, levels and the patched benches on
+the RTL and both netlists passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``euphonium-route-10``
+     - stepping
+   * - setup WNS (SS)
+     - +6.6 ps
+     - +7.6 ps
+   * - hold WNS (FF)
+     - −1.8 ps
+     - −1.8 ps
+   * - clock slew at TT (worst, pins over 60 ps)
+     - 72.9 ps, 10
+     - 72.9 ps, 10
+   * - power (TT, workload)
+     - 425.72 mW
+     - 425.73 mW
+   * - static IR drop, VDD / VSS
+     - 1.22% / 1.36%
+     - 1.22% / 1.36%
+   * - placed cells, cell area
+     - 37,518, 5,301 um\ :sup:`2`
+     - 37,518, 5,301 um\ :sup:`2`
+   * - wire length, vias
+     - 568,150 um, 409,538
+     - 568,558 um, 409,871
+   * - subtile cycles (``workload``)
+     - 21,219
+     - 21,219
+
+The figures reached ``runs/signoff.csv`` under ``euphonium_stepping``. The stepping's
+views build (``make views-euphonium-stepping``), as do the base's.

@@ -8,60 +8,70 @@ It is built in ASAP7 at 1.0 GHz as eight hardened `caller` partitions around a t
 level, `euphonium`, that holds the stream dispatcher, a shared four-lane solver, the
 AXI4-Lite registers and the call outputs.
 
-![caller after routing](runs/caller_route.png)
-
-The picture shows one `caller` after routing (run `caller-route-2`, whose placement `caller-route-3` kept): the two mixture
-SRAMs at the north corners, the four buffer SRAMs below them in the two macro columns,
-the logic between the columns, and the pins along the south edge, which faces the
-spine of the top level.
-
-**Status: not signed off.** The RTL is frozen at commit df4f131; the figures below
-come from the flow at commit d5273f8. Both levels are taken from the RTL to GDS by
-`make signoff`, with an ECO stage after routing at each level. The partition passes
-sign-off (SIGNOFF PASS, run `caller-route-3`), and so does its metal stepping with the
-accumulation floor (SIGNOFF PASS, run `stepping-1`). The top level is routed without
-violations and has a GDS (run `euphonium-route-9`, shown below). Its sign-off fails on
-three checks alone: setup on the AXI read data path (−87.9 ps at SS, met at TT and
-FF), clock slew and port skew on a few registers, and data slew at two channel
-buffers; its levels check passed once the partition's sign-off had been repeated on
-the partition's regenerated GDS. Hold is met at every corner. Equiv, rtl, gatesim, power, ir, routing, drc
-and lvs pass, and every scan chain of both levels shifts. The clock insertion limit
-is out of reach of this trunk and the partition's own latency, and the flat checks
-over both levels fail with it. The top's metal stepping was made on a copy of
-`euphonium-route-6`, not yet on the flow's current top, and `make signoff` does not yet
-sign off the steppings. Release 1.0
-is not marked, since the top is not signed off. What is open is listed in
-`signoff/pending`, each with its figure and cause.
-
 ![euphonium after routing](runs/euphonium_route.png)
 
-The picture shows the routed top (run `euphonium-route-9`): the eight partitions in two
-rows with their pin edges toward the spine, the spine's cells between them, the plain
-channels, and the narrow west and south margins.
+The picture shows the routed top level (run `euphonium-route-10`): the eight partitions
+in two rows with their pin edges toward the spine, the spine's cells between them
+(the solver, the link hub, the dispatcher, the AXI slave and the registers), the plain
+channels, the port wires up the middle channel, and the narrow west and south margins.
+
+## Release 1.0
+
+Release 1.0 takes its figures from the flow at commit 25410a1, with the RTL frozen at
+df4f131; the partition's database is that of `caller-route-3`, whose flow stages kept
+their content keys through every later commit. The commits after 25410a1 change the make targets of
+sign-off and the stepping, the documents and the records, and no input of a flow stage.
+Every figure below names its run: `caller-route-3` (partition), `euphonium-route-10`
+(top level) and the metal steppings `stepping-1` (partition) and `stepping-2` (top
+level, and the partition's stepping signed off again). `make signoff` builds both revisions of both
+levels to GDS, ECOs included, runs sign-off on each and the project's checks on the
+base, and XORs the layers of base and stepping. The figures of release 1.0 come from
+its steps, run one at a time on the same targets, not from one call of it.
+
+**Signed off:** `caller`, base and stepping (SIGNOFF PASS).
+
+**Not signed off:** `euphonium`, base and stepping. The base's sign-off ends SIGNOFF
+OPEN on three checks, each a row of `signoff/pending` with its figure and cause: hold
+−1.8 ps at FF on one endpoint (`rst_n` to the first core reset stage), clock slew up to
+72.9 ps at TT on 10 of 4,884 clock pins against 60 ps, and data slew up to 0.376 ns at
+SS on 44 pins against 0.32 ns, most of them channel buffers' inputs. Setup is met at
+every corner, and the other 26 checks pass (drc, lvs, routing, equiv, gatesim, power,
+ir and levels among them). The stepping's run fails the same three checks at the same
+pins, and passes equivalence to its patched RTL, the frozen base, the patched benches
+on the RTL and both netlists, and every other check, drc, lvs and levels included, in one run (SIGNOFF FAIL, since that run began before `signoff/pending` named the stepping; the rows now cover it). Of the project's checks over both levels, flat timing, scan shift,
+four-state, latency and the layout checks pass; the clock tree check fails on `clk`
+(insertion 707.4 ps against 595 ps, skew 157.6 ps against 100 ps), as the partition's
+own latency and the trunk to its pin already exceed the insertion limit.
 
 ## Targets and results
 
-| target | limit | measured | run |
+Each figure names its run. The base is release 1.0's first revision; the stepping adds
+the accumulation floor in `caller` and the singular-fit flag at the top by metal and via
+layers alone.
+
+| target | limit | base | stepping |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | `caller` +11.1 ps, hold +1.5 ps at FF, sign-off; top −87.9 ps setup at SS (AXI read data, 11 endpoints), +39.1 ps at TT, hold +3.2 ps at FF, sign-off; flat over both levels −87.9 ps setup (the same AXI path), hold +0.3 ps, partitions' worst +19.7 ps (missed) | `caller-route-3`, `euphonium-route-9` |
-| subtile throughput | at most 21,500 cycles | 21,219 cycles | top bench `workload` |
-| call latency | fixed, at most 24 cycles | 22 cycles on every call | `make latency` |
-| partition utilization | 54% at the floorplan | 52.5% at the floorplan, 56.3% routed | `caller-route-3` |
-| SLVT share | at most 25% of cells | 0.4% of `caller`'s cells, 2.9% of the top's, routed | `caller-route-3`, `euphonium-route-9` |
-| cells, `caller` | 26,000 planned, corrected to 54,437 at trial synthesis | 54,437 synthesized (48,839 without buffers and ties, against a sign-off bar of 78,000), 58,755 routed | `caller-route-3` |
-| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 37,056 routed | `euphonium-route-9` |
-| cells, eight partitions and the top | 220,000 planned, corrected to about 507,000 routed | 464,100 synthesized, 507,096 routed | `caller-route-3`, `euphonium-route-9` |
-| die area | `caller` at most 26,100 um2, `euphonium` at most 258,800 um2 | 26,059.2 um2 (184.896 by 140.940 um), 257,559.1 um2 (780.624 by 329.940 um) | `caller-route-3`, `euphonium-route-9` |
-| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside; flat over both levels clk 674.9 ps, aclk 678.8 ps (missed; the partitions' registers alone reach 616.0 ps) | `caller-route-3`, `euphonium-route-9` |
-| clock skew | 100 ps over the hierarchy | 33 ps inside `caller`; flat over both levels clk 126.6 ps (missed; the top's registers 548.3 to 674.9 ps, the partitions' 577.1 to 616.0 ps), aclk 66.0 ps | `caller-route-3`, `euphonium-route-9` |
-| static IR drop | 1.5% per level | `caller` 0.30%; top 1.22% on VDD, 1.36% on VSS with the partitions' power (sign-off's ir check, supplies ideal at the top's M7 pins) | `caller-route-3`, `euphonium-route-9` |
-| power | no limit | `caller` 51.8 mW; top 425.4 mW in all, the eight partitions included | `caller-route-3`, `euphonium-route-9` |
-| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um; top 8.44% of cell area, worst cell 15.1 um | `caller-route-3`, `euphonium-route-9` |
-| metal-stepping changes | at most 30 spare gates each | accumulation floor 4 spare NOR2 cells in the routed partition, SIGNOFF PASS; singular-fit flag 15 spare cells on a copy of `euphonium-route-6`, equivalent to its patched RTL, failing only the base's own slack, clocks and electrical misses | `stepping-1` |
-| accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics | `caller-route-3`, `make enable-slack` |
-| channels between partitions | at most 12 um | 10.8 um | `euphonium-route-9` |
-| mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | `caller` 100%, 100%; top 30 of 30, 17 of 20; lines 99.8%, branches 98.9% | `signoff --only mutants,coverage` |
-| DRC, LVS | no class beyond a stock block's | `caller` clean; top passes sign-off's drc (its deck on 522 of the die's 2,607 windows) and routing, and lvs | `caller-route-3`, `euphonium-route-9` |
+| core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`, sign-off); top +6.6 ps setup at SS, +149.9 at TT, +183.6 at FF; hold −1.8 ps at FF on one endpoint, +11.6 at SS, +7.7 at TT (missed; `euphonium-route-10`, sign-off) | `caller` +12.0 ps setup, +1.1 ps hold (`stepping-1`, sign-off); top +7.6 ps setup at SS, +150.1 at TT, +182.6 at FF; hold −1.8 ps at FF on the base's endpoint, +11.4 at SS, +7.6 at TT (missed; `stepping-2`, sign-off) |
+| flat timing over both levels | met at SS and FF in both modes | setup +6.6 ps (partitions' worst +33.4 ps), hold +1.5 ps in both modes (`euphonium-route-10` with `caller-route-3`) | not run on the stepping |
+| subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-10`) | 21,219 cycles (sign-off of `stepping-2`, on the patched benches) |
+| call latency | fixed, at most 24 cycles | 22 cycles on every call (`make latency`) | not run on the stepping |
+| partition utilization | 54% at the floorplan | 52.5% at the floorplan, 56.3% routed (`caller-route-3`) | unchanged: no instance moves |
+| SLVT share | at most 25% of cells | 0.4% of `caller`'s cells (`caller-route-3`), 1.8% of the top's (`euphonium-route-10`) | unchanged |
+| cells, `caller` | 26,000 planned, corrected to 54,437 at trial synthesis | 54,437 synthesized (48,839 without buffers and ties, against a sign-off bar of 78,000), 58,755 routed (`caller-route-3`) | unchanged; 4 spares take logic |
+| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 37,518 routed (`euphonium-route-10`) | unchanged; 15 spares take logic |
+| cells, eight partitions and the top | 220,000 planned, corrected to about 507,000 routed | 464,100 synthesized, 507,558 routed (`caller-route-3`, `euphonium-route-10`) | unchanged |
+| die area | `caller` at most 26,100 um2, `euphonium` at most 258,800 um2 | 26,059.2 um2 (184.896 by 140.940 um), 257,559.1 um2 (780.624 by 329.940 um) (`caller-route-3`, `euphonium-route-10`) | unchanged |
+| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside; flat over both levels clk 707.4 ps (missed; the partitions' registers alone reach 618.5 ps), aclk 585.0 ps (`euphonium-route-10`) | not run on the stepping |
+| clock skew | 100 ps over the hierarchy | 33 ps inside `caller`; flat over both levels clk 157.6 ps (missed; the top's registers 549.8 to 707.4 ps, the partitions' 580.9 to 618.5 ps), aclk 39.5 ps (`euphonium-route-10`) | not run on the stepping |
+| clock slew | 60 ps at TT | `caller` passes (`caller-route-3`); top 72.9 ps on 10 of 4,884 clock pins (missed; `euphonium-route-10`) | `caller` passes (`stepping-1`); top 72.9 ps on the base's 10 pins (missed; `stepping-2`) |
+| static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-10`) | `caller` 0.30% (`stepping-1`); top 1.22% on VDD, 1.36% on VSS (`stepping-2`) |
+| power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.7 mW in all, the eight partitions included (`euphonium-route-10`) | `caller` 51.8 mW (`stepping-1`); top 425.7 mW in all (`stepping-2`) |
+| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.26% of cell area, worst cell 15.2 um (`euphonium-route-10`) | 4 of each partition's spare cells (`stepping-1`) and 15 of the top's (`stepping-2`) take logic; the others stay on their ties |
+| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-1`); singular-fit flag 15 spare cells (AOI21x1 4, INVx1 4, NOR2x1 3, NAND2x1 2, SDFHx1 2), equivalent, XOR empty (`stepping-2`) |
+| accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics (`caller-route-3`, `make enable-slack`) | 316.8 to 334.1 ps at SS on the stepping's sign-off parasitics (`stepping-2`, `make stepping-enable-slack`) |
+| channels between partitions | at most 12 um | 10.8 um (`euphonium-route-10`) | unchanged |
+| mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | `caller` 100%, 100%; top 30 of 30, 17 of 20; lines 99.8%, branches 98.9% (sign-off of `caller-route-3`, `euphonium-route-10`) | the stepping benches: `corner` and `status_clear` on the patched RTL and the final netlists |
+| DRC, LVS | no class beyond a stock block's | `caller` clean (`caller-route-3`); top passes sign-off's drc (its deck on 522 of the die's 2,607 windows), routing and lvs (`euphonium-route-10`) | `caller` passes drc and lvs (`stepping-1`); top passes drc (522 of 2,607 windows), routing and lvs, with no cell added, removed, resized or moved and 301 nets rerouted (`stepping-2`) |
 
 ## Layout of the repository
 
@@ -93,7 +103,8 @@ level counts as sign-off.
 make ci                     # the test command: model tests, benches, mutants and coverage,
                             # the partition through placement with its checks, the early
                             # sign-off runs, and the project's checks that need no routed level
-make signoff                # both levels to GDS, signoff run on each, then the project's checks
+make signoff                # both revisions of both levels to GDS, ECOs included: signoff run on
+                            # each, the project's checks, the stepping's spare counts and layer XOR
 make caller-final           # partition to GDS, in build/caller
 make euphonium-final        # top level to GDS, in build/euphonium (after the partition's views)
 make eco                    # the two metal-stepping changes: benches, spare counts, reach
