@@ -19,8 +19,10 @@ channels, the port wires up the middle channel, and the narrow west and south ma
 
 Release 1.0 takes its figures from the flow at commit 25410a1, with the RTL frozen at
 df4f131; the partition's database is that of `caller-route-3`, whose flow stages kept
-their content keys through every later commit. The commits after 25410a1 change the make targets of
-sign-off and the stepping, the documents and the records, and no input of a flow stage.
+their content keys through every later commit. The commits after 25410a1 change no
+input of the base's flow stages: they change the make targets of sign-off and the
+stepping (among them the pin that `stepping-2` rerouted ahead), the pending list, the
+documents and the records.
 Every figure below names its run: `caller-route-3` (partition), `euphonium-route-10`
 (top level) and the metal steppings `stepping-1` (partition) and `stepping-2` (top
 level, and the partition's stepping signed off again). `make signoff` builds both revisions of both
