@@ -170,8 +170,13 @@ $(eval $(call stage,euphonium,grt,grt,cts,flow/euphonium/channel_buffers.tcl flo
 $(eval $(call stage,euphonium,route,route,grt,,\
 	$(call orfs,euphonium) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-$(eval $(call stage,euphonium,eco,route,route,$(eco_tcl),\
-	$(call eco,euphonium)))
+# then the top's own step on the same extraction (flow/euphonium/eco_top.tcl): data slew and the
+# hold that the data path cannot mend
+eco_top = $(call orfs,euphonium) RUN_SCRIPT=flow/euphonium/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_top run >/dev/null || \
+	{ tail -n 20 $(call logs,euphonium)/5_4_eco_top.log; exit 1; }; grep "^eco_top:" $(call logs,euphonium)/5_4_eco_top.log
+
+$(eval $(call stage,euphonium,eco,route,route,$(eco_tcl) flow/euphonium/eco_top.tcl,\
+	$(call eco,euphonium) && $(eco_top)))
 
 # the GDS merge takes in the routed partition's layout. it is named here, for this stage alone:
 # as ADDITIONAL_GDS in the config it would change GDS_FILES, which every stage's key covers

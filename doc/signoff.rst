@@ -8,15 +8,35 @@ in ``signoff/caller.limits.toml`` and ``signoff/euphonium.limits.toml`` and are 
 edited here. The partition is judged first, because the top reads its verdict. Only
 SIGNOFF PASS at both levels is sign-off.
 
-``make signoff`` builds both levels from the sources to GDS, writes the partition's
-views from its routed database, runs ``signoff run`` on each level in both modes
-(``func`` and ``shift``), and then runs the project's own checks. It goes on to the
-metal stepping: both changes as ECOs on the routed bases, their spare counts, the
-stepping partition's views, ``signoff run`` on ``signoff/caller_stepping.toml`` and
-``signoff/euphonium_stepping.toml``, and the layer XOR of base and stepping GDS at
-both levels (``doc/metal_stepping.rst``). Every step runs, and the target fails after
-the last if any failed. ``-D results=FOLDER`` judges a copy of a level's results
-instead of the flow's folder.
+``make signoff`` builds both levels from the sources to GDS and writes the partition's
+views from its routed database. Then two lanes run side by side, each on a fixed
+number of threads (``SIGNOFF_JOBS`` = 7 and ``SIGNOFF_STEPPING_THREADS`` = 8, so that
+they fit 15 cores and a run repeats). The first runs ``signoff run`` on the partition
+and then on the top, each in both modes (``func`` and ``shift``), and then the
+project's own checks. The second makes the metal stepping: both changes as ECOs on the
+routed bases, their spare counts, the stepping partition's views, ``signoff run`` on
+``signoff/caller_stepping.toml`` and ``signoff/euphonium_stepping.toml``, and the layer
+XOR of base and stepping GDS at both levels (``doc/metal_stepping.rst``). Each lane
+writes its own log, ``build/logs/signoff-base.log`` and ``build/logs/signoff-stepping.log``.
+Every step runs, and the target fails after both lanes end if any step failed.
+``-D results=FOLDER`` judges a copy of a level's results instead of the flow's folder.
+
+The ECO stage
+-------------
+
+After detailed routing each level runs an ECO stage on the routed database, timed on
+the flow's own extraction of its wires (``flow/common/eco.tcl``). Cells on failing setup
+paths go to the fastest threshold voltage and cells on failing hold paths to a slower
+one, while the other check stays met. The flavours of a cell share footprint and pins,
+so no wire moves. The top then runs a step of its own on the same extraction
+(``flow/euphonium/eco_top.tcl``): the driver of each pin over its slew limit goes to
+the fastest flavour, and, for a hold path whose cells are all at the slowest flavour
+already, the clock buffers between the capturing register and its root go faster one
+at a time from the leaf up, each kept only if the worst hold improves and setup stays
+met. The step aims at 2.0 ps of hold slack, because in ``euphonium-route-10`` the
+flow's extraction read the failing path 1.3 ps more slowly than sign-off's. Neither
+step adds a cell or moves a wire; adding buffers would need an incremental reroute of
+the routed top, which the stage does not do.
 
 Configuration
 -------------

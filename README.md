@@ -106,7 +106,8 @@ make ci                     # the test command: model tests, benches, mutants an
                             # the partition through placement with its checks, the early
                             # sign-off runs, and the project's checks that need no routed level
 make signoff                # both revisions of both levels to GDS, ECOs included: signoff run on
-                            # each, the project's checks, the stepping's spare counts and layer XOR
+                            # each, the project's checks, the stepping's spare counts and layer XOR,
+                            # in two lanes on 7 and 8 threads (logs in build/logs/signoff-*.log)
 make caller-final           # partition to GDS, in build/caller
 make euphonium-final        # top level to GDS, in build/euphonium (after the partition's views)
 make eco                    # the two metal-stepping changes: benches, spare counts, reach
