@@ -33,23 +33,23 @@ tree stage's figure is taken with the flow's constraints, which drive no clock p
    * - ``clk``
      - 4,783 in the top
      - 549.8 to 707.4 ps, routed
-     - ``euphonium-route-10``, flat over both levels
+     - ``euphonium-route-11``, flat over both levels
    * - ``clk``
      - 43,440 in the eight partitions, SRAMs included
      - 580.9 to 618.5 ps, routed
-     - ``euphonium-route-10``, flat over both levels
+     - ``euphonium-route-11``, flat over both levels
    * - ``clk``
      - the eight partitions' clock pins
      - 353.8 ps, on the flow's estimates at the tree stage
-     - ``euphonium-route-10``
+     - ``euphonium-route-10``, whose tree ``euphonium-route-11`` keeps
    * - ``clk``
      - all of the above
      - 157.6 ps skew
-     - ``euphonium-route-10``, flat over both levels
+     - ``euphonium-route-11``, flat over both levels
    * - ``s_axi_aclk``
      - 101 in the top
      - 545.4 to 585.0 ps, routed, 39.5 ps skew
-     - ``euphonium-route-10``, flat over both levels
+     - ``euphonium-route-11``, flat over both levels
 
 Inside the partition the registers see ``clk`` at a mean of 253.3 ps after its clock
 pin at the slow corner (235.1 to 269.1 ps), 190.0 ps at the typical corner and
@@ -60,7 +60,7 @@ Port budgets
 
 Every input and output is timed against the mean clock arrival at the top's
 registers, and sign-off holds the registers on port paths close to that mean (port
-skew, which run ``euphonium-route-10`` meets). The chip's clock tree must therefore
+skew, which run ``euphonium-route-11`` meets). The chip's clock tree must therefore
 deliver the neighbours' clocks balanced to the insertion delay that the block's timing
 view publishes. The budget is the delay outside the block. Every minimum delay is 0,
 every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF.

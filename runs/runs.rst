@@ -276,6 +276,30 @@ only shows what hold repair will face. Cells exclude taps.
      - 37,518
      - 5,301 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-11``
+     - ``euphonium``
+     - df4f131
+     - ECO stage again on ``euphonium-route-10``'s routing, with the top's own step; GDS; sign-off run; project checks (``make signoff`` of release 1.0)
+     - +6.6 ps after the ECO stage (flow), +6.6 ps (sign-off)
+     - 0 (sign-off)
+     - −0.5 ps after the common ECO stage, +2.9 ps after the top's step (flow), +1.4 ps (sign-off, at FF)
+     - 0
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 37,518
+     - 5,301 um\ :sup:`2`
+     - 83.8% (cells, taps and partitions over the core)
+   * - ``stepping-3``
+     - both
+     - df4f131 with both changes
+     - ECO on ``caller-route-3`` and ``euphonium-route-11``; sign-off runs; layer XOR (``make signoff`` of release 1.0)
+     - ``caller`` +12.0 ps, top +7.6 ps (sign-off)
+     - 0
+     - ``caller`` +1.1 ps, top +1.5 ps (sign-off, at FF)
+     - not read
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 37,518
+     - 5,301 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -287,7 +311,8 @@ Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_route_7.rst`` (``euphonium-route-7`` to ``-9``, the ECO stage and the width
 trial of the extraction rules), ``euphonium_route_10.rst`` (``euphonium-route-10`` and the
 trials of its tree stage), ``stepping_1.rst`` and ``stepping_2.rst`` (the metal
-stepping). The routed top (``euphonium-route-10``) is shown in
+stepping), ``euphonium_route_11.rst`` (``euphonium-route-11`` and ``stepping-3``, from the one
+call of ``make signoff`` of release 1.0). The routed top (``euphonium-route-10``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

@@ -17,9 +17,9 @@ euphonium,core_area_um2,255165
 euphonium,die_area_um2,257559
 euphonium,excepted_endpoints,0
 euphonium,exceptions,2
-euphonium,hold_slack_ns,-0.001772
+euphonium,hold_slack_ns,0.001423
 euphonium,period_ns,1
-euphonium,power_mw,425.72
+euphonium,power_mw,425.723
 euphonium,setup_slack_ns,0.006593
 euphonium,synth_cells,28604
 euphonium,timed_endpoints,21016
@@ -42,9 +42,9 @@ euphonium_stepping,core_area_um2,255165
 euphonium_stepping,die_area_um2,257559
 euphonium_stepping,excepted_endpoints,0
 euphonium_stepping,exceptions,2
-euphonium_stepping,hold_slack_ns,-0.001778
+euphonium_stepping,hold_slack_ns,0.001543
 euphonium_stepping,period_ns,1
-euphonium_stepping,power_mw,425.729
+euphonium_stepping,power_mw,425.731
 euphonium_stepping,setup_slack_ns,0.007575
 euphonium_stepping,synth_cells,28637
 euphonium_stepping,timed_endpoints,21020

@@ -10,40 +10,46 @@ AXI4-Lite registers and the call outputs.
 
 ![euphonium after routing](runs/euphonium_route.png)
 
-The picture shows the routed top level (run `euphonium-route-10`): the eight partitions
+The picture shows the routed top level (run `euphonium-route-11`, whose wires are those of `euphonium-route-10`): the eight partitions
 in two rows with their pin edges toward the spine, the spine's cells between them
 (the solver, the link hub, the dispatcher, the AXI slave and the registers), the plain
 channels, the port wires up the middle channel, and the narrow west and south margins.
 
 ## Release 1.0
 
-Release 1.0 takes its figures from the flow at commit 25410a1, with the RTL frozen at
-df4f131; the partition's database is that of `caller-route-3`, whose flow stages kept
-their content keys through every later commit. The commits after 25410a1 change no
-input of the base's flow stages: they change the make targets of sign-off and the
-stepping (among them the pin that `stepping-2` rerouted ahead), the pending list, the
-documents and the records.
-Every figure below names its run: `caller-route-3` (partition), `euphonium-route-10`
-(top level) and the metal steppings `stepping-1` (partition) and `stepping-2` (top
-level, and the partition's stepping signed off again). `make signoff` builds both revisions of both
-levels to GDS, ECOs included, runs sign-off on each and the project's checks on the
-base, and XORs the layers of base and stepping. The figures of release 1.0 come from
-its steps, run one at a time on the same targets, not from one call of it.
+Release 1.0 is commit 9329f65. Its figures come from one call of `make signoff` in a
+fresh clone of that commit, with `build/` linked to the project's build folder, so that
+the flow stages whose inputs had not changed were taken as they stood and the rest ran
+again (run record `runs/euphonium_route_11.rst`). The RTL is frozen at df4f131. The
+partition's database is that of `caller-route-3`; the top's is `euphonium-route-11`,
+the routing of `euphonium-route-10` with the top's own ECO step; the metal stepping of
+both levels is `stepping-3`. Every figure below names its run, and those named
+`caller-route-3`, `euphonium-route-11` and `stepping-3` come from that call, which
+signed off, checked and XORed both revisions of both levels in two lanes in 3 hours
+10 minutes, and exited with an error for the project's checks (below). The commits
+after 9329f65 change only the records, the documents and the figures in the pending
+list's reasons.
 
-**Signed off:** `caller`, base and stepping (SIGNOFF PASS).
+**Signed off:** `caller`, base and stepping (SIGNOFF PASS, 28 checks each).
 
 **Not signed off:** `euphonium`, base and stepping. The base's sign-off ends SIGNOFF
-OPEN on three checks, each a row of `signoff/pending` with its figure and cause: hold
-−1.8 ps at FF on one endpoint (`rst_n` to the first core reset stage), clock slew up to
-72.9 ps at TT on 10 of 4,884 clock pins against 60 ps, and data slew up to 0.376 ns at
-SS on 44 pins against 0.32 ns, most of them channel buffers' inputs. Setup is met at
-every corner, and the other 26 checks pass (drc, lvs, routing, equiv, gatesim, power,
-ir and levels among them). The stepping's run fails the same three checks at the same
-pins, and passes equivalence to its patched RTL, the frozen base, the patched benches
-on the RTL and both netlists, and every other check, drc, lvs and levels included, in one run (SIGNOFF FAIL, since that run began before `signoff/pending` named the stepping; the rows now cover it). Of the project's checks over both levels, flat timing, scan shift,
-four-state, latency and the layout checks pass; the clock tree check fails on `clk`
-(insertion 707.4 ps against 595 ps, skew 157.6 ps against 100 ps), as the partition's
-own latency and the trunk to its pin already exceed the insertion limit.
+OPEN on two checks, each a row of `signoff/pending` with its figure and cause: clock
+slew up to 72.9 ps at TT on 10 of 4,884 clock pins against 60 ps, and data slew up to
+0.369 ns at SS on 19 pins against 0.32 ns, most of them channel buffers' inputs at the
+far end of a 141 um run. Setup and hold are met at every corner in both modes (+6.6 ps
+setup at SS, +1.4 ps hold at FF), and the other 27 checks pass (drc, lvs, routing,
+equiv, gatesim, power, ir and levels among them). The stepping's run ends
+SIGNOFF OPEN on the same two checks at the same pins, with setup and hold met (+7.6 ps
+setup at SS, +1.5 ps hold at FF), and passes equivalence to its patched RTL, the
+frozen base, the goals (no cell added, removed, resized or moved), the patched benches
+on the RTL and both netlists, drc, lvs and levels. Of the project's
+checks over both levels, flat timing, four-state, latency, the partition's scan shift
+and the layout checks pass; the clock tree check fails on `clk` (insertion 707.4 ps
+against 595 ps, skew 157.6 ps against 100 ps), as the partition's own latency and the
+trunk to its pin already exceed the insertion limit. The top's scan shift check failed
+in that call without a verdict: the C++ compiler crashed (bus error in `cc1plus`)
+while building the simulation beside the other lanes' runs. Run again on its own after the call, on the same netlists
+(`make euphonium-scan-shift`), it passes: four chains of up to 12,069 flops shift exactly.
 
 ## Targets and results
 
@@ -53,27 +59,27 @@ layers alone.
 
 | target | limit | base | stepping |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`, sign-off); top +6.6 ps setup at SS, +149.9 at TT, +183.6 at FF; hold −1.8 ps at FF on one endpoint, +11.6 at SS, +7.7 at TT (missed; `euphonium-route-10`, sign-off) | `caller` +12.0 ps setup, +1.1 ps hold (`stepping-1`, sign-off); top +7.6 ps setup at SS, +150.1 at TT, +182.6 at FF; hold −1.8 ps at FF on the base's endpoint, +11.4 at SS, +7.6 at TT (missed; `stepping-2`, sign-off) |
-| flat timing over both levels | met at SS and FF in both modes | setup +6.6 ps (partitions' worst +33.4 ps), hold +1.5 ps in both modes (`euphonium-route-10` with `caller-route-3`) | not run on the stepping |
-| subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-10`) | 21,219 cycles (sign-off of `stepping-2`, on the patched benches) |
-| call latency | fixed, at most 24 cycles | 22 cycles on every call (`make latency`) | not run on the stepping |
+| core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`, sign-off); top +6.6 ps setup at SS, +150.2 at TT, +183.6 at FF; hold +1.4 ps at FF, +11.6 at SS, +7.7 at TT (`euphonium-route-11`, sign-off; hold −1.8 ps at FF in `euphonium-route-10`) | `caller` +12.0 ps setup, +1.1 ps hold (`stepping-3`, sign-off); top +7.6 ps setup at SS, +150.2 at TT, +182.6 at FF; hold +1.5 ps at FF, +11.4 at SS, +7.6 at TT (`stepping-3`, sign-off) |
+| flat timing over both levels | met at SS and FF in both modes | setup +6.6 ps, hold +1.5 ps in both modes (`euphonium-route-11` with `caller-route-3`) | not run on the stepping |
+| subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-11`) | 21,219 cycles (sign-off of `stepping-3`, on the patched benches) |
+| call latency | fixed, at most 24 cycles | 22 cycles on every call (`make latency`, in `make signoff` of release 1.0) | not run on the stepping |
 | partition utilization | 54% at the floorplan | 52.5% at the floorplan, 56.3% routed (`caller-route-3`) | unchanged: no instance moves |
-| SLVT share | at most 25% of cells | 0.4% of `caller`'s cells (`caller-route-3`), 1.8% of the top's (`euphonium-route-10`) | unchanged |
+| SLVT share | at most 25% of cells | 0.4% of `caller`'s cells (`caller-route-3`), 1.9% of the top's (`euphonium-route-11`: 713 cells, 23 more after its ECO step) | unchanged |
 | cells, `caller` | 26,000 planned, corrected to 54,437 at trial synthesis | 54,437 synthesized (48,839 without buffers and ties, against a sign-off bar of 78,000), 58,755 routed (`caller-route-3`) | unchanged; 4 spares take logic |
-| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 37,518 routed (`euphonium-route-10`) | unchanged; 15 spares take logic |
-| cells, eight partitions and the top | 220,000 planned, corrected to about 507,000 routed | 464,100 synthesized, 507,558 routed (`caller-route-3`, `euphonium-route-10`) | unchanged |
-| die area | `caller` at most 26,100 um2, `euphonium` at most 258,800 um2 | 26,059.2 um2 (184.896 by 140.940 um), 257,559.1 um2 (780.624 by 329.940 um) (`caller-route-3`, `euphonium-route-10`) | unchanged |
-| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside; flat over both levels clk 707.4 ps (missed; the partitions' registers alone reach 618.5 ps), aclk 585.0 ps (`euphonium-route-10`) | not run on the stepping |
-| clock skew | 100 ps over the hierarchy | 33 ps inside `caller`; flat over both levels clk 157.6 ps (missed; the top's registers 549.8 to 707.4 ps, the partitions' 580.9 to 618.5 ps), aclk 39.5 ps (`euphonium-route-10`) | not run on the stepping |
-| clock slew | 60 ps at TT | `caller` passes (`caller-route-3`); top 72.9 ps on 10 of 4,884 clock pins (missed; `euphonium-route-10`) | `caller` passes (`stepping-1`); top 72.9 ps on the base's 10 pins (missed; `stepping-2`) |
-| static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-10`) | `caller` 0.30% (`stepping-1`); top 1.22% on VDD, 1.36% on VSS (`stepping-2`) |
-| power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.7 mW in all, the eight partitions included (`euphonium-route-10`) | `caller` 51.8 mW (`stepping-1`); top 425.7 mW in all (`stepping-2`) |
-| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.26% of cell area, worst cell 15.2 um (`euphonium-route-10`) | 4 of each partition's spare cells (`stepping-1`) and 15 of the top's (`stepping-2`) take logic; the others stay on their ties |
-| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-1`); singular-fit flag 15 spare cells (AOI21x1 4, INVx1 4, NOR2x1 3, NAND2x1 2, SDFHx1 2), equivalent, XOR empty (`stepping-2`) |
-| accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics (`caller-route-3`, `make enable-slack`) | 316.8 to 334.1 ps at SS on the stepping's sign-off parasitics (`stepping-2`, `make stepping-enable-slack`) |
-| channels between partitions | at most 12 um | 10.8 um (`euphonium-route-10`) | unchanged |
-| mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | `caller` 100%, 100%; top 30 of 30, 17 of 20; lines 99.8%, branches 98.9% (sign-off of `caller-route-3`, `euphonium-route-10`) | the stepping benches: `corner` and `status_clear` on the patched RTL and the final netlists |
-| DRC, LVS | no class beyond a stock block's | `caller` clean (`caller-route-3`); top passes sign-off's drc (its deck on 522 of the die's 2,607 windows), routing and lvs (`euphonium-route-10`) | `caller` passes drc and lvs (`stepping-1`); top passes drc (522 of 2,607 windows), routing and lvs, with no cell added, removed, resized or moved and 301 nets rerouted (`stepping-2`) |
+| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 37,518 routed (`euphonium-route-11`) | unchanged; 15 spares take logic |
+| cells, eight partitions and the top | 220,000 planned, corrected to about 507,000 routed | 464,100 synthesized, 507,558 routed (`caller-route-3`, `euphonium-route-11`) | unchanged |
+| die area | `caller` at most 26,100 um2, `euphonium` at most 258,800 um2 | 26,059.2 um2 (184.896 by 140.940 um), 257,559.1 um2 (780.624 by 329.940 um) (`caller-route-3`, `euphonium-route-11`) | unchanged |
+| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside; flat over both levels clk 707.4 ps (missed; the partitions' registers alone reach 618.5 ps), aclk 585.0 ps (`euphonium-route-11`) | not run on the stepping |
+| clock skew | 100 ps over the hierarchy | 33 ps inside `caller`; flat over both levels clk 157.6 ps (missed; the top's registers 549.8 to 707.4 ps, the partitions' 580.9 to 618.5 ps), aclk 39.5 ps (`euphonium-route-11`) | not run on the stepping |
+| clock slew | 60 ps at TT | `caller` passes (`caller-route-3`); top 72.9 ps on 10 of 4,884 clock pins (missed; `euphonium-route-11`) | `caller` passes (`stepping-3`); top 72.9 ps on the base's 10 pins (missed; `stepping-3`) |
+| static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-11`) | `caller` 0.30% (`stepping-3`); top 1.22% on VDD, 1.36% on VSS (`stepping-3`) |
+| power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.7 mW in all, the eight partitions included (`euphonium-route-11`) | `caller` 51.8 mW (`stepping-3`); top 425.7 mW in all (`stepping-3`) |
+| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.26% of cell area, worst cell 15.2 um (`euphonium-route-11`) | 4 of each partition's spare cells and 15 of the top's take logic (`stepping-3`); the others stay on their ties |
+| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty; singular-fit flag 15 spare cells (AOI21x1 4, INVx1 4, NOR2x1 3, NAND2x1 2, SDFHx1 2), equivalent, XOR empty (`stepping-3`) |
+| accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics (`caller-route-3`, `make enable-slack`) | 316.8 to 334.1 ps at SS on the stepping's sign-off parasitics (`stepping-3`, `make stepping-enable-slack`) |
+| channels between partitions | at most 12 um | 10.8 um (`euphonium-route-11`) | unchanged |
+| mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | `caller` 100%, 100%; top 30 of 30, 17 of 20; lines 99.8%, branches 98.9% (sign-off of `caller-route-3`, `euphonium-route-11`) | the stepping benches: `corner` and `status_clear` on the patched RTL and the final netlists |
+| DRC, LVS | no class beyond a stock block's | `caller` clean (`caller-route-3`); top passes sign-off's drc (its deck on 522 of the die's 2,607 windows), routing and lvs (`euphonium-route-11`) | `caller` passes drc and lvs; top passes drc (522 of 2,607 windows), routing and lvs, with no cell added, removed, resized or moved and the 32 touched nets routed again (`stepping-3`) |
 
 ## Layout of the repository
 
