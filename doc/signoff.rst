@@ -34,7 +34,8 @@ the fastest flavour, and, for a hold path whose cells are all at the slowest fla
 already, the clock buffers between the capturing register and its root go faster one
 at a time from the leaf up, each kept only if the worst hold improves and setup stays
 met. The step aims at 2.0 ps of hold slack, because in ``euphonium-route-10`` the
-flow's extraction read the failing path 1.3 ps more slowly than sign-off's. Neither
+flow's timing gave the failing path 1.3 ps more hold slack than sign-off's (−0.5 ps
+against −1.8 ps). Neither
 step adds a cell or moves a wire; adding buffers would need an incremental reroute of
 the routed top, which the stage does not do.
 

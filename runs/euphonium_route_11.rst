@@ -43,8 +43,8 @@ extraction valid):
 The step on the flow's extraction then did the same by rule: every driver of a pin that
 the timer lists over its slew limit, and the clock buffers above the register of the
 worst hold path from the leaf up, each kept only if the worst hold improved and setup
-stayed met, until hold reached 2.0 ps (the flow's extraction had read this path 1.3 ps
-more slowly than sign-off):
+stayed met, until hold reached 2.0 ps (the flow's timing had given this path 1.3 ps
+more hold slack than sign-off, −0.5 against −1.8 ps):
 
 .. code-block:: text
 
