@@ -97,9 +97,14 @@ flat-cases: $(flat_vars) $(flat_needs)
 	  grep -q "^FAIL  func setup WNS -" $(FLAT_OUT)/logs/case_tight_clock.log && \
 	  grep -q "^info  captured by clk worst setup slack -" $(FLAT_OUT)/logs/case_tight_clock.log || \
 	  { echo "flat timing failed, but not on a clk path at 700 ps"; exit 1; }
+	@echo "== flat timing with a slew limit of 100 ps on every pin"
+	@if ( $(call flat_session,timing,case_tight_slew,SLOW_LIB_FILES,func,setup,$(flat_func_sdc),tests/cases/flat_tight_slew.tcl) ); then \
+	  echo "flat timing passed the tightened slew limit"; exit 1; fi
+	@grep -q -E "^FAIL  u_caller[0-7] slew: [0-9]+ pins over their limit, .*\(at most 100\.0\)" $(FLAT_OUT)/logs/case_tight_slew.log || \
+	  { echo "flat timing failed, but not on slew inside a partition at 100 ps"; exit 1; }
 	@echo "== clock check with 200 ps more on the clock input of u_caller5"
 	@if ( $(call flat_session,clock_tree,case_clock_delay,SLOW_LIB_FILES,func,,$(flat_func_sdc),tests/cases/flat_clock_delay.tcl) ); then \
 	  echo "the clock check passed the delayed partition"; exit 1; fi
 	@grep -q -E "^FAIL  clk skew .* to u_caller5/" $(FLAT_OUT)/logs/case_clock_delay.log || \
 	  { echo "the clock check failed, but not on skew into u_caller5"; exit 1; }
-	@echo "both checks fail on their faulty cases, as they must"
+	@echo "the flat checks fail on their faulty cases, as they must"

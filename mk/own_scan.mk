@@ -13,7 +13,7 @@ SCAN_CASE_DATABASE ?= $(call scan_newest,$(call scan_stages,caller,6_final.odb 4
 
 scan_run = $(PYTHON) scripts/scan_shift/run.py --jobs $(SCAN_JOBS) --build-timeout $(SCAN_BUILD_TIMEOUT)
 
-.PHONY: scan-shift caller-scan-shift euphonium-scan-shift scan-shift-case
+.PHONY: scan-shift caller-scan-shift euphonium-scan-shift scan-shift-case scan-shift-crash-case
 
 caller-scan-shift:
 	$(scan_run) caller --netlist $(CALLER_SCAN_NETLIST) --out $(SCAN_OUT)/caller
@@ -41,3 +41,16 @@ scan-shift-case:
 	@for line in $(scan_case_lines); do \
 	  grep -q -E -- "$$line" $(SCAN_OUT)/case/check.log || { echo "scan-shift-case: no line $$line"; exit 1; }; done
 	@echo "the scan shift check fails on both broken chains, and on no other, as it must"
+
+# a compiler that dies on its first call: the check must build again with one job, say so, and
+# give its verdict on the partition's netlist
+scan-shift-crash-case:
+	@mkdir -p $(SCAN_OUT)/crash
+	@rm -f $(SCAN_OUT)/crash/first-call
+	@PATH=$(abspath tests/cases/crashing_compiler):$$PATH SCAN_CRASH_FLAG=$(abspath $(SCAN_OUT)/crash/first-call) \
+	  $(scan_run) caller --netlist $(CALLER_SCAN_NETLIST) --out $(SCAN_OUT)/crash >$(SCAN_OUT)/crash/check.log 2>&1 || \
+	  { cat $(SCAN_OUT)/crash/check.log; echo "scan-shift-crash-case: no verdict after the crash"; exit 1; }
+	@grep -E "^(verilator build|scan-shift)" $(SCAN_OUT)/crash/check.log
+	@grep -q "^verilator build: the compiler crashed after .*Bus error.*built again with one job" $(SCAN_OUT)/crash/check.log || \
+	  { echo "scan-shift-crash-case: the crash was not seen"; exit 1; }
+	@echo "the scan shift check builds again after a compiler crash, as it must"

@@ -96,10 +96,56 @@ if {[llength $crossing] == 0} {
 set boundary_wns [tcl::mathfunc::min {*}[lmap path $crossing {sta::time_sta_ui [$path slack]}]]
 stage "boundary"
 
+# slew over the whole hierarchy against the libraries' limits. sign-off of the top reads each
+# partition through its timing view, whose pins carry no slew limit, and sign-off of the
+# partition drives its ports from a cell of its own choosing: the slew that the top delivers to
+# a partition's pin is seen only here, at the gates behind that pin. every line of the
+# violators' list must be read.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set listing [sta::redirect_string_end]
+set slew_over [dict create top {}]
+foreach instance $partitions {
+  dict set slew_over $instance {}
+}
+foreach line [split $listing "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^(Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+    fail_now "unread line in the slew violators: $line"
+  }
+  dict lappend slew_over [level_of $pin] [list $slack $pin $slew $limit]
+}
+set slew_count 0
+dict for {level entries} $slew_over {
+  incr slew_count [llength $entries]
+}
+if {$slew_count != [sta::max_slew_violation_count]} {
+  fail_now "read $slew_count slew violators, the timer counts [sta::max_slew_violation_count]"
+}
+set inside 0
+dict for {level entries} $slew_over {
+  if {[llength $entries] == 0} {
+    continue
+  }
+  if {$level ne "top"} {
+    incr inside [llength $entries]
+  }
+  lassign [lindex [lsort -real -index 0 $entries] 0] slack pin slew limit
+  puts [format "FAIL  %s slew: %d pins over their limit, worst %s %.1f ps (at most %.1f)" $level \
+    [llength $entries] $pin $slew $limit]
+  incr failures
+}
+stage "slew"
+
 puts [format "FIGURE %s_wns_ps %.1f" $name $wns]
 puts [format "FIGURE %s_tns_ps %.1f" $name $tns]
 puts [format "FIGURE %s_violations %d" $name $violations]
 puts [format "FIGURE %s_boundary_wns_ps %.1f" $name $boundary_wns]
+puts [format "FIGURE %s_slew_violations %d" $name $slew_count]
+puts [format "FIGURE %s_slew_violations_in_partitions %d" $name $inside]
 
 if {$wns < 0} {
   puts [format "FAIL  %s %s WNS %.1f ps, TNS %.1f ps over %d endpoints" $mode $check $wns $tns $violations]

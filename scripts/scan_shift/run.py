@@ -209,12 +209,25 @@ def main():
     # the outer make's job server would override the job count
     environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     result, seconds = run(command, out / "build.log", arguments.build_timeout, environment)
+    # a compiler that dies on a signal gives no verdict on the design. in one make signoff call,
+    # cc1plus died of a bus error during the hierarchical build beside the other lanes' runs, and
+    # the same build passed alone. such a build runs once more, with one job, and a second failure
+    # of any kind fails the check.
+    crash = re.search(r"internal compiler error.*|.*signal terminated program.*|.*\b(Bus error|Segmentation fault)\b.*",
+                      result.stdout + result.stderr)
+    again = result.returncode != 0 and crash is not None
+    if again:
+        print(f"verilator build: the compiler crashed after {seconds:.0f} s ({crash.group(0).strip()}), built again with one job")
+        shutil.rmtree(build, ignore_errors=True)
+        single = [("1" if previous in ("--build-jobs", "--verilate-jobs") else value)
+                  for previous, value in zip([""] + command[:-1], command)]
+        result, seconds = run(single, out / "build-again.log", arguments.build_timeout, environment)
     messages = [line for line in (result.stdout + result.stderr).splitlines() if re.match(r"^%(Warning|Error)", line)]
     print(f"verilator build: {seconds:.0f} s, {len(messages)} warnings and errors")
     for line in messages[:10]:
         print(f"  {line}")
     if result.returncode != 0 or not (build / "scan_shift").is_file():
-        fail(f"verilator returned {result.returncode}, see {out / 'build.log'}")
+        fail(f"verilator returned {result.returncode}, see {out / ('build-again.log' if again else 'build.log')}")
     if messages:
         problems.append(f"{len(messages)} verilator warnings")
 
