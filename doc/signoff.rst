@@ -100,8 +100,11 @@ checks fails when it cannot run, and each was seen to fail on a faulty input in
      - every chain shifts its pattern
      - ``caller-scan-shift``, ``euphonium-scan-shift``
    * - flat timing over the hierarchy, slow and fast corner, both modes
-     - no negative slack
-     - ``flat-timing``
+     - no negative slack; no pin over its library's slew limit, which neither level's
+       sign-off sees behind the partitions' inputs (the partition's timing view carries
+       no input slew limit)
+     - ``flat-timing``; ``flat-cases`` plants a tighter clock, a 100 ps slew limit and a
+       late partition clock
    * - clock insertion delay, every flop and SRAM, with the 5% late derate
      - at most 595 ps
      - ``clock-tree-check``

@@ -218,7 +218,12 @@ The four-state check runs RTL semantics in idle and functional mode only, so an 
 condition of an ``if`` or ``case`` takes one branch and can hide an unknown. The latency
 check runs without stream gaps, register traffic or resets during the measurement. The
 scan shift runs in two-state Verilator on models built from the Liberty functions, with
-no delays, so it checks connection and order, not shift timing.
+no delays, so it checks connection and order, not shift timing. A build whose compiler
+dies on a signal gives no verdict on the design, so the check builds once more with one
+job and says so; a second failure of any kind fails it. ``make scan-shift-crash-case``
+runs the partition's check with a compiler wrapper from ``tests/cases/crashing_compiler``
+that dies on its first call, and must see the second build and a verdict. A second crash
+is not planted.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -300,6 +300,20 @@ only shows what hold repair will face. Cells exclude taps.
      - 37,518
      - 5,301 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-12``
+     - ``euphonium``
+     - df4f131
+     - trial, not released: the partition's view with an input slew limit, the repair
+       margin, the clock-net split and the chain end's reach (``euphonium_route_12.patch``);
+       global routing with its congestion allowed after the channel step; detailed routing
+     - −189.6 ps at global routing (estimate); −67.1 ps after the ECO stages (flow); −84.9 ps (sign-off, slack check alone)
+     - −502.6 ps at global routing; −99.6 ps (sign-off)
+     - +10.0 ps at global routing; +3.7 ps (sign-off)
+     - GRT-0232 in four stages, then allowed (one or two tracks in some 190 gcells)
+     - 0 (router); sign-off's drc not run
+     - 38,906
+     - 5,470 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -312,7 +326,9 @@ Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 trial of the extraction rules), ``euphonium_route_10.rst`` (``euphonium-route-10`` and the
 trials of its tree stage), ``stepping_1.rst`` and ``stepping_2.rst`` (the metal
 stepping), ``euphonium_route_11.rst`` (``euphonium-route-11`` and ``stepping-3``, from the one
-call of ``make signoff`` of release 1.0). The routed top (``euphonium-route-10``) is shown in
+call of ``make signoff`` of release 1.0), ``euphonium_route_12.rst`` (the trial
+``euphonium-route-12``, with its flow changes as ``euphonium_route_12.patch``, written by
+``git diff``). The routed top (``euphonium-route-10``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

@@ -27,8 +27,8 @@ both levels is `stepping-3`. Every figure below names its run, and those named
 `caller-route-3`, `euphonium-route-11` and `stepping-3` come from that call, which
 signed off, checked and XORed both revisions of both levels in two lanes in 3 hours
 10 minutes, and exited with an error for the project's checks (below). The commits
-after 9329f65 change only the records, the documents and the figures in the pending
-list's reasons.
+after 9329f65 change the records, the documents and the pending list, and two of the
+project's checks (flat timing and scan shift, below); no flow file and no RTL.
 
 **Signed off:** `caller`, base and stepping (SIGNOFF PASS, 28 checks each).
 
@@ -51,6 +51,22 @@ in that call without a verdict: the C++ compiler crashed (bus error in `cc1plus`
 while building the simulation beside the other lanes' runs. Run again on its own after the call, on the same netlists
 (`make euphonium-scan-shift`), it passes: four chains of up to 12,069 flops shift exactly.
 
+**After release 1.0.** Flat timing now also reads slew against the libraries' limits
+over the whole hierarchy (cfc84c7). Run by `make flat-timing` on release 1.0's routed
+levels, not in a call of `make signoff`, it fails: 263 pins over their limit at SS and
+202 at FF, 244 and 185 of them inside the partitions, behind data inputs that the top
+drives from buffers up to 200 um away (worst 1,165.8 ps against 320 ps). Neither
+level's sign-off sees them, because the partition's timing view carries no input slew
+limit; the row `flat_timing` of `signoff/pending` holds the figures. A trial of the top
+(`euphonium-route-12`, `runs/euphonium_route_12.rst`, flow changes in
+`runs/euphonium_route_12.patch`) put a 150 ps limit on the view's data inputs and split
+the slow clock nets further. Routed, it has no pin over its limit inside the partitions
+in flat timing, and passes sign-off's clocks check (clock slew 40.8 ps at TT), but
+misses setup by 84.9 ps at SS on a net that the repair leaves slow after the channel
+step, and still has data slew over the limit at 28 pins; it is not released. The scan shift check now builds once more with
+one job when the compiler dies on a signal, as in the call above
+(`make scan-shift-crash-case` plants such a crash).
+
 ## Targets and results
 
 Each figure names its run. The base is release 1.0's first revision; the stepping adds
@@ -60,7 +76,7 @@ layers alone.
 | target | limit | base | stepping |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`, sign-off); top +6.6 ps setup at SS, +150.2 at TT, +183.6 at FF; hold +1.4 ps at FF, +11.6 at SS, +7.7 at TT (`euphonium-route-11`, sign-off; hold −1.8 ps at FF in `euphonium-route-10`) | `caller` +12.0 ps setup, +1.1 ps hold (`stepping-3`, sign-off); top +7.6 ps setup at SS, +150.2 at TT, +182.6 at FF; hold +1.5 ps at FF, +11.4 at SS, +7.6 at TT (`stepping-3`, sign-off) |
-| flat timing over both levels | met at SS and FF in both modes | setup +6.6 ps, hold +1.5 ps in both modes (`euphonium-route-11` with `caller-route-3`) | not run on the stepping |
+| flat timing over both levels | met at SS and FF in both modes; no pin over its library's slew limit | setup +6.6 ps, hold +1.5 ps in both modes (`euphonium-route-11` with `caller-route-3`); slew, read since cfc84c7 (`make flat-timing` on the same levels, after the call): 263 pins over at SS, 244 inside the partitions, worst 1,165.8 ps against 320 ps (missed) | not run on the stepping |
 | subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-11`) | 21,219 cycles (sign-off of `stepping-3`, on the patched benches) |
 | call latency | fixed, at most 24 cycles | 22 cycles on every call (`make latency`, in `make signoff` of release 1.0) | not run on the stepping |
 | partition utilization | 54% at the floorplan | 52.5% at the floorplan, 56.3% routed (`caller-route-3`) | unchanged: no instance moves |
