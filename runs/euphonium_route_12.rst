@@ -124,8 +124,17 @@ it. A second global-route stage in a scratch folder, on the same tree stage, wit
 design repair run again after the channel step (its incremental pass also allowed
 congestion) repaired 21 nets with 17 buffers, but not this one: setup −187.7 ps, TNS
 −235.7 ps, the same 732 ps at ``down_valid[3]`` and the same 12 partition inputs over
-150 ps; the worst far end of a channel run read 246.7 ps. Why the repair passes over
-these nets was not found in this session.
+150 ps; the worst far end of a channel run read 246.7 ps.
+
+Why the repair passes over these nets: in a scratch session on the trial's
+``5_1_grt.odb`` (the state after the stage's last timing repair and incremental
+route), the net to ``down_valid[3]`` has 718.2 um of route guides between a driver and
+a flop 320 um apart (x 331.8 to 651.9 um), a detour that global routing took after the
+repair had run. A plain ``repair_design`` there found 13 slew violations and mended
+them with 10 buffers: ``down_valid[3]/D`` 737.8 to 213.3 ps, ``spare_224_flop0/SI``
+648.3 to 237.4 ps, ``u_caller3/in_data[30]`` 263.4 to 49.9 ps (estimate). The
+design repair belongs after the stage's timing repair and its incremental route, not
+only before the channel step; that is not yet tried in a routed run.
 
 Detailed routing then ended with no violation (13,718 after its first pass, as
 ``euphonium-route-11`` had 13,682), and the ECO stages ran as in the main line:
