@@ -19,6 +19,8 @@ namespace eval channel_buffers {
   variable dbu
   variable count 0
   variable port_ends 0
+  # the nets that run along a channel, from the buffer at one end to the buffer at the other
+  variable runs {}
 
   proc location {iterm} {
     variable dbu
@@ -108,9 +110,12 @@ namespace eval channel_buffers {
             $inst swapMaster $master
           }
           set far [buffer $net $x $mouth_y $master]
+          lappend ::channel_buffers::runs $net
           incr ::channel_buffers::port_ends
         } else {
-          set far [buffer [buffer $net $x $foot_y $master] $x $mouth_y $master]
+          set run [buffer $net $x $foot_y $master]
+          set far [buffer $run $x $mouth_y $master]
+          lappend ::channel_buffers::runs $run
         }
         foreach iterm $spine_loads {
           $iterm connect $far
@@ -127,9 +132,12 @@ namespace eval channel_buffers {
           }
           if {$ports} {
             set far [buffer $net $x $mouth_y $master]
+            lappend ::channel_buffers::runs $far
             incr ::channel_buffers::port_ends
           } else {
-            set far [buffer [buffer $net $x $mouth_y $master] $x $foot_y $master]
+            set run [buffer $net $x $mouth_y $master]
+            set far [buffer $run $x $foot_y $master]
+            lappend ::channel_buffers::runs $run
           }
           foreach iterm $loads {
             $iterm connect $far

@@ -31,6 +31,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+# the design repair aims 20% under each slew limit: the partitions' views limit their data inputs
+# to 150 ps, which sign-off checks on extracted wires, and routed slew came out up to 1.6 times the
+# estimate on the tree's nets (euphonium-route-10)
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/euphonium/reset_register.tcl
 
 include flow/common/settings.mk
@@ -52,4 +56,5 @@ export SCAN_NOT_LAST = *u_core_partition*stage?0?* *u_axi*stage?0?* *u_core_stea
 
 # global routing: the flow's repair after it never ends at the top, so it runs bounded in a hook
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/euphonium/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/euphonium/post_grt.tcl

@@ -169,11 +169,15 @@ proc tree_buffer {inst} {
   return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "CKINV*" $master]}]
 }
 
-# long clock nets. a clock net whose estimated slew at a register or gate clock pin exceeds 40 ps
+# long clock nets. a clock net whose estimated slew at a register or gate clock pin exceeds 35 ps
 # at the slow corner is split: its loads are cut into groups of at most 40 um of half perimeter,
-# taken west to east, the group nearest the driver stays on the net, and every other group gets
-# a buffer of its own at its centre, driven from the net. a net still too slow after that has its
-# loads halved by count the same way, once. in euphonium-route-9 ten nets, each below one gate
+# taken west to east, the group nearest the driver stays on the net if its centre lies within
+# 20 um of the driver, and every other group gets a buffer of its own at its centre, driven from
+# the net. a net still too slow after that is cut again into groups of 20 um, and then has its
+# loads halved by count the same way, once. in euphonium-route-11 two leaves failed sign-off's
+# clock slew at the typical corner (72.9 and 63.2 ps): one whose seven registers lay 45 um from
+# its driver, all in the group that stayed on the net (48.2 ps estimated after the split), and
+# one estimated under the bound of 40 ps then in force. in euphonium-route-9 ten nets, each below one gate
 # or at a root with its registers spread over 60 to 190 um, failed sign-off's clock slew limit of
 # 60 ps at the typical corner (63 to 186 ps). their estimates at the slow corner here were 60 to
 # 126 ps, and of all nets routed the worst came out 1.6 times its estimate.
@@ -262,14 +266,11 @@ proc clock_load_groups {loads span} {
 proc split_slow_clock_nets {bound} {
   set split 0
   set dbu [$::block getDbUnitsPerMicron]
-  foreach span [list [expr {round(40.0 * $dbu)}] 0] {
+  foreach span [list [expr {round(40.0 * $dbu)}] [expr {round(20.0 * $dbu)}] 0] {
     set slow [slow_clock_nets $bound]
     foreach entry $slow {
       lassign $entry net driver loads
       set groups [clock_load_groups $loads $span]
-      if {[llength $groups] < 2} {
-        continue
-      }
       # the group whose centre lies nearest the driver keeps the net
       lassign [$driver getLocation] driver_x driver_y
       set centres {}
@@ -290,8 +291,12 @@ proc split_slow_clock_nets {bound} {
         }
         lappend centres $centre
       }
+      # one group beside its driver is left as it is; one group far from it gets a buffer
+      if {[llength $groups] < 2 && $nearest_distance <= 20.0 * $dbu} {
+        continue
+      }
       foreach group $groups centre $centres k [lsearch -all $groups *] {
-        if {$k == $nearest} {
+        if {$k == $nearest && $nearest_distance <= 20.0 * $dbu} {
           continue
         }
         set name "clk_split_$::split_buffers"
@@ -356,6 +361,74 @@ proc sta_pins_of {iterms} {
     lappend pins [dict get $::sta_pins $iterm]
   }
   return $pins
+}
+
+# a clock gate in the south or north margin whose tree starts at a root in the spine takes the
+# margin's root at the nearest channel's end instead. the tree builder copies a gate for a
+# register far from the gate's other registers: in euphonium-route-12 the copy of lane 1's
+# g_result[5] gate for the scan chain's lock-up latch scan_lockup_0_0, at the middle channel's
+# foot, stood in the south margin on a leaf of the spine's root 144 um north, across u_caller1,
+# and the routed wire round through the channel gave 365.6 ps of slew at the delay buffer in
+# front of it at sign-off's slow corner (320 ps allowed).
+lassign [geometry::partition_size] partition_width partition_height
+lassign [geometry::spine_span] spine_south spine_north
+set north_row_top [expr {$spine_north + $partition_height}]
+set channel_xs {}
+foreach column {0 1 2} {
+  lassign [geometry::origin $column south] channel_west
+  lappend channel_xs [expr {$channel_west + $partition_width + $geometry::channel / 2.0}]
+}
+set dbu [$::block getDbUnitsPerMicron]
+set margin_gates 0
+foreach inst [$::block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y >= $geometry::south && $y <= $north_row_top} {
+    continue
+  }
+  set side [expr {$y < $geometry::south ? "south" : "north"}]
+  # the root above the gate, through the tree's buffers
+  set net [[$inst findITerm CLK] getNet]
+  set root ""
+  while {$net ne "NULL"} {
+    if {[lsearch -exact $::register_root_nets $net] >= 0} {
+      set root $net
+      break
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![tree_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root eq "" || [string match "clk_register_root_${side}_*" [$root getName]]} {
+    continue
+  }
+  set channel 0
+  foreach k {1 2} {
+    if {abs($x - [lindex $channel_xs $k]) < abs($x - [lindex $channel_xs $channel])} {
+      set channel $k
+    }
+  }
+  set margin_root [$::block findNet clk_register_root_${side}_${channel}_out]
+  if {$margin_root eq "NULL"} {
+    utl::error FLW 9148 "clock gate [$inst getName] in the $side margin, and no root there at channel $channel"
+  }
+  [$inst findITerm CLK] connect $margin_root
+  incr margin_gates
+}
+puts "post_cts: $margin_gates clock gates in the margins moved from the spine's roots onto the margins'"
+if {$margin_gates > 0} {
+  estimate_parasitics -placement
 }
 
 # 1. clock gates
@@ -693,7 +766,7 @@ set aclk_net [[$::block findBTerm s_axi_aclk] getNet]
 delay_loads $aclk_net * [clock_arrival::register_pins aclk] 0.0 [expr {$leaf_target - 25e-12}] aclk_delay
 balance_leaves [list $aclk_net] $leaf_target aclk_leaf_delay
 
-lassign [split_slow_clock_nets 40e-12] split buffers worst worst_pin
+lassign [split_slow_clock_nets 35e-12] split buffers worst worst_pin
 puts [format "post_cts: %d long clock nets split by %d buffers, worst clock pin slew %.1f ps at %s" $split $buffers $worst $worst_pin]
 set clk_pins [clock_arrival::register_pins clk]
 lassign [clock_arrival::summary $clk_pins slow] count clk_mean low high

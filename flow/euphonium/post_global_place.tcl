@@ -61,7 +61,9 @@ source flow/common/scan_stitch.tcl
 # channel's mouth and is clocked straight from its clock port's net, not from a clock gate's output
 set ::scan_end_x [expr {round($east * $dbu)}]
 set ::scan_end_y [expr {round($spine_south * $dbu)}]
-set ::scan_end_reach [expr {round(200.0 * $dbu)}]
+# within 300 um of it: with the partitions' inputs limited in their views (euphonium-route-12),
+# global placement moved the last quarter's flops, and none of them lay within 200 um
+set ::scan_end_reach [expr {round(300.0 * $dbu)}]
 rename scan_stitch::not_last scan_stitch::not_last_by_name
 proc scan_stitch::not_last {name} {
   if {[scan_stitch::not_last_by_name $name] || [string match "spare_*" $name]} {

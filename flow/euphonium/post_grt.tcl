@@ -9,7 +9,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# buffers at both ends of the middle channel for the nets that cross it (channel_buffers.tcl),
+# buffers at both ends of a channel for the nets that cross it (channel_buffers.tcl),
 # ahead of the timing repair. ahead of the design repair, in a window of its own, the design
 # repair then stopped on an inconsistent parasitics state (EST-0104) on the trial.
 source flow/euphonium/channel_buffers.tcl
@@ -19,11 +19,126 @@ foreach column {0 1 2} {
   lassign [geometry::origin $column south] channel_west
   lappend channel_xs [expr {$channel_west + $width + $geometry::channel / 2.0}]
 }
+# the incremental passes from here on let what overflow is left stand and leave it to detailed
+# routing. with a quarter of the tracks in reserve, the foot of the middle channel, where the AXI
+# ports, the scan ports and the channel runs meet, kept an overflow of one or two tracks in some
+# 190 gcells once the design repair buffered the partitions' inputs (euphonium-route-12), and
+# the next incremental pass stopped (GRT-0232) in four global-route stages; detailed routing
+# then routed that overflow to no violation. with 15% in reserve (pre_grt.tcl), one congested
+# gcell was left in a scratch global-route stage.
+# repair buffers in a margin that serve no cell of the margin come out first. the design repair
+# places a buffer on a net's shortest path, which between two cells of the spine can run over a
+# partition, and detailed placement then moves it to the nearest row, in a margin: in
+# euphonium-route-13's first global-route stage the net from u_axi_slave/_424_ to
+# u_link_hub/_5140_, both in the spine, ran through three such buffers in the south margin, so the
+# channel step sent it down the west channel and up again, 140.3 ps short of setup at
+# u_link_hub/down_valid[3]. a buffer comes out when neither the driver of its input nor any load
+# of its output is a cell of the margin other than such a buffer; its loads go back onto its
+# input's net, and the rounds of design repair below buffer the net again along the spine.
+proc margin_buffers_out {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [geometry::partition_size] width height
+  lassign [geometry::spine_span] spine_south spine_north
+  set north_row_top [expr {$spine_north + $height}]
+  set removed 0
+  while {1} {
+    set margin_cells [dict create]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$y >= $geometry::south && $y <= $north_row_top} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {[string match "BUF*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+          && ![string match "spare_*" [$inst getName]] && $input ne "NULL" && $output ne "NULL"
+          && [$input getNet] ne "NULL" && [$output getNet] ne "NULL"
+          && [[$input getNet] getSigType] eq "SIGNAL" && [[$output getNet] getSigType] eq "SIGNAL"
+          && [llength [[$input getNet] getBTerms]] == 0 && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend candidates $inst
+      } else {
+        dict set margin_cells [$inst getName] 1
+      }
+    }
+    set out {}
+    foreach inst $candidates {
+      set serves 0
+      foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+        if {[dict exists $margin_cells [[$iterm getInst] getName]]} {
+          set serves 1
+          break
+        }
+      }
+      if {!$serves} {
+        lappend out $inst
+      }
+    }
+    if {[llength $out] == 0} {
+      return $removed
+    }
+    foreach inst $out {
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed
+    }
+  }
+}
+
 global_route -start_incremental
+puts "post_grt: [margin_buffers_out] repair buffers in the margins that served no cell there taken out"
 set crossing [channel_buffers::run $channel_xs [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]]
+# the runs along the channels take the clock nets' layers, M5 to M7, for global routing, which
+# gives a layer range to clock nets alone; they are signal nets again before the guides are
+# written, and detailed routing follows the guides. on M3 the far ends of the 141 um runs had up
+# to 0.369 ns of slew at sign-off's slow corner in euphonium-route-11 (320 ps allowed), and the
+# estimate read the runs at up to 0.43 times what the flow's extraction of the routed trial
+# euphonium-route-12 gave, as the runs lie side by side in the channel. the channels carry no
+# rows, so a buffer cannot halve a run. in a scratch global-route stage the runs took M5 to M7,
+# and the worst far end came to 172.5 ps on the estimate, against 229.5 ps on M3.
+foreach net $channel_buffers::runs {
+  $net setSigType CLOCK
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_buffers.rpt
 puts "post_grt: $crossing nets across the channels, $channel_buffers::count buffers at their ends, $channel_buffers::port_ends ends at a port's buffer"
+
+# the design repair again, on the routes as they now stand, each round routed before the next
+# is estimated, until a round adds no buffer. on euphonium-route-12 the routes that the incremental
+# passes made after the first repair left nets that nothing repaired: the net to
+# u_link_hub/down_valid[3] had 737.8 ps of slew on this stage's estimate and 580.5 ps at
+# sign-off's slow corner, and a plain design repair on that stage's result, in a scratch session,
+# mended it (213.3 ps). the estimate reads routed slew well there: over the 7,324 pins that it
+# put above 150 ps, the flow's extraction of the routed trial gave a median of 0.99 times the
+# estimate and 1.16 times at the 95th percentile, so the repair's margin of 20% stands. the
+# exception is the channel runs, up to 2.3 times.
+proc closing_repair {label rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set slew_violations [sta::max_slew_violation_count]
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_design_helper
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+    puts "post_grt: $label, round $round: $slew_violations slew violations on the estimate, $added buffers added"
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_${label}_$round.rpt
+    if {$added == 0} {
+      return
+    }
+  }
+}
+closing_repair after_channel_step 3
 
 estimate_parasitics -global_routing
 # no gate cloning (it copied 14 gates here in euphonium-route-3): the clock gates that lost their
@@ -32,7 +147,8 @@ estimate_parasitics -global_routing
 repair_timing_helper -max_iterations 400 -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+closing_repair after_timing_repair 3
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -40,6 +156,26 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 # slew and capacitance misses left on the estimate, for the run's record
 report_check_types -max_slew -max_capacitance -violators
+set worst_run 0.0
+set worst_run_pin ""
+foreach net $channel_buffers::runs {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst_run} {
+      set worst_run $slew
+      set worst_run_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "post_grt: worst slew at the far end of a channel run %.1f ps at %s" $worst_run $worst_run_pin]
+set layers [dict create]
+foreach net $channel_buffers::runs {
+  foreach guide [$net getGuides] {
+    dict incr layers [[$guide getLayer] getName]
+  }
+  $net setSigType SIGNAL
+}
+puts "post_grt: channel runs' route guides by layer: $layers"
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # the clock trunk's buffers and roots are dont_touch from the tree on, and global_connect skips
