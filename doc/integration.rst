@@ -205,7 +205,12 @@ The partition ``caller`` is hardened once and placed eight times, R0 in the nort
 row and MX in the south row. Its timing views are written from an SDC with no
 driving cell on ``clk``, in one session per corner. Each of its ports is given 60% of
 the period outside the partition, from the mean clock arrival at its registers, with
-the same driver and load as the top's ports.
+the same driver and load as the top's ports. Each data input of the views carries a
+slew limit of 150 ps (``max_transition``, written by ``flow/common/abstract.tcl``, since
+``write_timing_model`` writes none), so that the top's design repair and the top's
+sign-off see the slew that the top delivers at the partition's pins: without it, in
+the flat timing of ``euphonium-route-11``, the top drove some inputs at up to 665.9 ps
+and gates behind them had up to 1,165.8 ps.
 
 Revisions
 ---------

@@ -101,8 +101,9 @@ checks fails when it cannot run, and each was seen to fail on a faulty input in
      - ``caller-scan-shift``, ``euphonium-scan-shift``
    * - flat timing over the hierarchy, slow and fast corner, both modes
      - no negative slack; no pin over its library's slew limit, which neither level's
-       sign-off sees behind the partitions' inputs (the partition's timing view carries
-       no input slew limit)
+       sign-off sees behind the partitions' inputs (the partition's timing views limit
+       the slew at its data inputs to 150 ps since 729a5d5, so the top's sign-off sees
+       the pins themselves)
      - ``flat-timing``; ``flat-cases`` plants a tighter clock, a 100 ps slew limit and a
        late partition clock
    * - clock insertion delay, every flop and SRAM, with the 5% late derate
