@@ -161,5 +161,70 @@ while {[worst min] < $hold_target && $clock_swaps < $clock_swaps_max} {
 }
 report_top "hold, $clock_swaps clock buffers to SLVT"
 
+# hold on the data paths, aimed above sign-off's reading: at the fast corner this extraction gave
+# 6.1 to 6.2 ps more hold slack than sign-off on the five aclk paths that failed sign-off's hold in
+# euphonium-route-13 (u_axi_slave/rdata[28] +1.5 ps here, -4.7 ps at sign-off; the other four
+# +1.6 to +4.5 ps here, -4.5 to -1.7 ps there), after the common stage had taken hold to 0 here.
+# along the worst path to each endpoint under the target, the cells go one flavour slower, one at
+# a time, each kept only if that endpoint's hold gains, the worst hold gets no worse and setup
+# keeps 5 ps, until the endpoint reaches the target.
+set data_hold_target 8.0
+proc slower {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]
+      || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem from]} {
+    return "NULL"
+  }
+  set other [[ord::get_db] findMaster ${stem}[dict get {SL L L R} $from]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return "NULL"
+  }
+  return $other
+}
+proc endpoint_hold {name} {
+  set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+# the endpoints and the cells of their worst paths are read before any swap, since a swap makes
+# the timer's paths and vertices from before it invalid
+set data_paths {}
+foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
+  -slack_max $data_hold_target] {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  lappend data_paths [get_full_name [[$path_end vertex] pin]] $cells
+}
+set data_swaps 0
+# setup keeps at least 5 ps, or what it had if less
+set data_setup_floor [expr {min([worst max], 5.0)}]
+foreach {endpoint cells} $data_paths {
+  foreach inst $cells {
+    set before [endpoint_hold $endpoint]
+    if {$before >= $data_hold_target} {
+      break
+    }
+    set to [slower $inst]
+    if {$to eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set worst_hold [worst min]
+    $inst swapMaster $to
+    if {[endpoint_hold $endpoint] <= $before || [worst min] < $worst_hold || [worst max] < $data_setup_floor} {
+      $inst swapMaster $master
+      continue
+    }
+    incr data_swaps
+    lappend changed $inst
+  }
+}
+set endpoints [expr {[llength $data_paths] / 2}]
+report_top "data hold, $endpoints endpoints under $data_hold_target ps, $data_swaps cells slower"
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco_top: [llength $changed] cells changed flavour, no wire moved"
