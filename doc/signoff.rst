@@ -35,7 +35,13 @@ already, the clock buffers between the capturing register and its root go faster
 at a time from the leaf up, each kept only if the worst hold improves and setup stays
 met. The step aims at 2.0 ps of hold slack, because in ``euphonium-route-10`` the
 flow's timing gave the failing path 1.3 ps more hold slack than sign-off's (−0.5 ps
-against −1.8 ps). Neither
+against −1.8 ps). Last, the cells along the worst path to each endpoint with less
+than 8 ps of hold slack go one flavour slower, one at a time, each kept only if that
+endpoint's hold gains, the worst hold gets no worse and setup keeps 5 ps: in
+``euphonium-route-13`` sign-off read hold 6.1 to 6.2 ps lower than the flow's
+extraction on the five ``clk`` to ``aclk`` paths that failed it (−4.7 ps at FF), and
+the step took them to +8.0 to +11.5 ps on the flow's extraction (32 endpoints, 34
+cells). Neither
 step adds a cell or moves a wire; adding buffers would need an incremental reroute of
 the routed top, which the stage does not do.
 

@@ -129,8 +129,11 @@ congestion) repaired 21 nets with 17 buffers, but not this one: setup −187.7 p
 Why the repair passes over these nets: in a scratch session on the trial's
 ``5_1_grt.odb`` (the state after the stage's last timing repair and incremental
 route), the net to ``down_valid[3]`` has 718.2 um of route guides between a driver and
-a flop 320 um apart (x 331.8 to 651.9 um), a detour that global routing took after the
-repair had run. A plain ``repair_design`` there found 13 slew violations and mended
+a flop 320 um apart (x 331.8 to 651.9 um). This was first read as a detour that global
+routing took after the repair had run; it is not one: the guides lie within the pins'
+box, and the 718.2 um count guides on several layers along one path (see
+``euphonium_route_13.rst``). The net is long and, after the last incremental route,
+slow on the estimate, and no repair ran after that route. A plain ``repair_design`` there found 13 slew violations and mended
 them with 10 buffers: ``down_valid[3]/D`` 737.8 to 213.3 ps, ``spare_224_flop0/SI``
 648.3 to 237.4 ps, ``u_caller3/in_data[30]`` 263.4 to 49.9 ps (estimate).
 
@@ -138,10 +141,10 @@ A third global-route stage in a scratch folder, on the trial's tree stage, with 
 repair as the stage's last step (and its incremental route allowed congestion too),
 left no partition input over 150 ps and two slew misses on the estimate, but setup at
 −250.7 ps (TNS −634.4 ps): the repair's new buffer ``u_link_hub/wire17057`` sits on a
-net that the last incremental route detoured again, 476.8 ps at its input. Whether the
-detours come from the overflow at the middle channel's foot that the trial lets stand
-was not checked net by net; that overflow is the trial's first difference in routing
-from ``euphonium-route-11``, and relieving it is not tried yet.
+net that was slow again after the last incremental route, 476.8 ps at its input.
+Whether the overflow at the middle channel's foot that the trial lets stand made
+those nets slow was not checked net by net here; ``euphonium_route_13.rst`` relieves
+it.
 
 Detailed routing then ended with no violation (13,718 after its first pass, as
 ``euphonium-route-11`` had 13,682), and the ECO stages ran as in the main line:

@@ -314,6 +314,22 @@ only shows what hold repair will face. Cells exclude taps.
      - 38,906
      - 5,470 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-13``
+     - ``euphonium``
+     - df4f131
+     - the main line's flow of 729a5d5 and 9c7a5c5: the trial's changes, margin buffers
+       out, channel runs on M5 to M7, 15% track reserve and rounds of design repair at
+       global routing, margin clock gates on margin roots, data-path hold at 8 ps in the
+       ECO step; detailed routing
+     - +10.1 ps at global routing (estimate); −90.8 ps routed, +7.2 ps after the ECO
+       stages (flow); +7.2 ps (sign-off)
+     - 0 at global routing; 0 (sign-off)
+     - +9.6 ps at global routing; +1.9 ps at FF (sign-off)
+     - none after the first routing's extra iterations
+     - 0 (router); sign-off's drc running
+     - 38,484
+     - 5,402 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -328,7 +344,8 @@ trials of its tree stage), ``stepping_1.rst`` and ``stepping_2.rst`` (the metal
 stepping), ``euphonium_route_11.rst`` (``euphonium-route-11`` and ``stepping-3``, from the one
 call of ``make signoff`` of release 1.0), ``euphonium_route_12.rst`` (the trial
 ``euphonium-route-12``, with its flow changes as ``euphonium_route_12.patch``, written by
-``git diff``). The routed top (``euphonium-route-10``) is shown in
+``git diff``), ``euphonium_route_13.rst`` (``euphonium-route-13`` and the scratch
+global-route stages before it). The routed top (``euphonium-route-13``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

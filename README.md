@@ -10,7 +10,7 @@ AXI4-Lite registers and the call outputs.
 
 ![euphonium after routing](runs/euphonium_route.png)
 
-The picture shows the routed top level (run `euphonium-route-11`, whose wires are those of `euphonium-route-10`): the eight partitions
+The picture shows the routed top level (run `euphonium-route-13`, the main line's flow since 9c7a5c5): the eight partitions
 in two rows with their pin edges toward the spine, the spine's cells between them
 (the solver, the link hub, the dispatcher, the AXI slave and the registers), the plain
 channels, the port wires up the middle channel, and the narrow west and south margins.
@@ -26,9 +26,10 @@ the routing of `euphonium-route-10` with the top's own ECO step; the metal stepp
 both levels is `stepping-3`. Every figure below names its run, and those named
 `caller-route-3`, `euphonium-route-11` and `stepping-3` come from that call, which
 signed off, checked and XORed both revisions of both levels in two lanes in 3 hours
-10 minutes, and exited with an error for the project's checks (below). The commits
-after 9329f65 change the records, the documents and the pending list, and two of the
-project's checks (flat timing and scan shift, below); no flow file and no RTL.
+10 minutes, and exited with an error for the project's checks (below). After 9329f65
+the project's flat timing and scan shift checks changed (cfc84c7), and then the top's
+flow (729a5d5 and 9c7a5c5, below); the RTL did not change. The figures of this
+section and of the table below are release 1.0's.
 
 **Signed off:** `caller`, base and stepping (SIGNOFF PASS, 28 checks each).
 
@@ -53,19 +54,32 @@ while building the simulation beside the other lanes' runs. Run again on its own
 
 **After release 1.0.** Flat timing now also reads slew against the libraries' limits
 over the whole hierarchy (cfc84c7). Run by `make flat-timing` on release 1.0's routed
-levels, not in a call of `make signoff`, it fails: 263 pins over their limit at SS and
-202 at FF, 244 and 185 of them inside the partitions, behind data inputs that the top
-drives from buffers up to 200 um away (worst 1,165.8 ps against 320 ps). Neither
-level's sign-off sees them, because the partition's timing view carries no input slew
-limit; the row `flat_timing` of `signoff/pending` holds the figures. A trial of the top
-(`euphonium-route-12`, `runs/euphonium_route_12.rst`, flow changes in
-`runs/euphonium_route_12.patch`) put a 150 ps limit on the view's data inputs and split
-the slow clock nets further. Routed, it has no pin over its limit inside the partitions
-in flat timing, and passes sign-off's clocks check (clock slew 40.8 ps at TT), but
-misses setup by 84.9 ps at SS on a net that the repair leaves slow after the channel
-step, and still has data slew over the limit at 28 pins; it is not released. The scan shift check now builds once more with
-one job when the compiler dies on a signal, as in the call above
-(`make scan-shift-crash-case` plants such a crash).
+levels, it fails: 263 pins over their limit at SS, 244 of them inside the partitions,
+behind data inputs that the top drove from buffers up to 200 um away (worst 1,165.8 ps
+against 320 ps), which neither level's sign-off saw. The scan shift check now builds
+once more with one job when the compiler dies on a signal (`make scan-shift-crash-case`
+plants such a crash).
+
+**The main line's top since 9c7a5c5** is `euphonium-route-13` (`runs/euphonium_route_13.rst`),
+built by `make euphonium` on the flow of 729a5d5 and 9c7a5c5 with `caller-route-3`: the
+partition's timing views limit each data input to 150 ps of slew; at global routing the
+repair buffers that stood in a margin between spine cells come out, the channel runs go
+on M5 to M7, global routing keeps 15% of its tracks in reserve, and the design repair
+runs again in rounds; the tree stage puts a margin's clock gate on the margin's root;
+the ECO step aims data-path hold at 8 ps on the flow's extraction. Sign-off of the
+slack, electrical and clocks checks alone on it passes slack (+7.2 ps setup at SS,
++1.9 ps hold at FF) and clocks (clock slew 38.7 ps at TT, none over), and leaves data
+slew over its limit at one pin (0.327 ns against 0.32 ns at SS, row `euphonium*:electrical`
+of `signoff/pending`); the partitions' inputs meet their 150 ps. Flat timing on it has
+no slew miss inside the partitions, and misses by 0.4 ps of setup and at 4 pins of the
+top's slew (row `flat_timing`). A full run of the top's sign-off on it (not a call of
+`make signoff`) passes 24 checks, among them equiv, gatesim, lvs, routing, power and
+the benches, keeps electrical open on that pin, and fails ir: 1.89% static drop on VSS
+against 1.5%, in the spine's bottom row, whose VSS rail has no via to the grid's M5
+straps (row `euphonium*:ir`, new; release 1.0 had 1.36%). Its drc was still running when this was written. The flat clock
+check still misses on `clk` (704.5 ps, skew 153.9 ps), and now on `aclk` too (642.5 ps at
+a lock-up latch behind a clock-net split buffer). No `make signoff` has run on this flow
+yet, so no release comes from it, and the metal stepping is not rebuilt on it.
 
 ## Targets and results
 
