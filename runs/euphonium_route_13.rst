@@ -294,7 +294,8 @@ not run.
      - lock, design, bench, coverage, mutants (the same three control survivors as
        before), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
        routing, power (426 mW in all), corners, parasitics, slack, clocks, sdc,
-       constrained, exceptions, lvs
+       constrained, exceptions, lvs, drc (the deck on 522 of the die's 2,607 windows,
+       5,456 s), levels, goals (21,219 cycles)
    * - open (pending row)
      - electrical: the one pin, ``u_link_hub/place12519/A`` at 0.327 ns
    * - fail
@@ -303,9 +304,11 @@ not run.
        all in the spine's bottom row between x 290 and 350 um; VDD passes.
        ``euphonium-route-11`` had 1.36% on VSS, with the same total power
    * - not applicable
-     - frozen, rebuilt, antenna
-   * - running when this was first committed
-     - drc, levels, goals, faults, record
+     - frozen, rebuilt, antenna, faults
+   * - fail
+     - record: wire length 552,450 um against the 568,150 um that ``signoff.csv`` holds
+       from release 1.0 (11,400 um allowed); this run was not recorded, and ``make
+       signoff`` records its runs
 
 Why ir fails, read on the final database: the M5 straps of the top's grid begin at
 y 147.94 um in the spine, above the partitions' halo, and the VSS rail of the spine's
@@ -315,3 +318,6 @@ connection farther away. The grid is the same as in ``euphonium-route-11``; betw
 290 and 350 um that row holds 25 cells in both runs, and which of them draws the added
 current was not read. Mending it changes the floorplan's grid (``flow/euphonium/pdn.tcl``)
 and builds the top again.
+
+The run ended ``SIGNOFF FAIL euphonium (not signed off): 27 passed; failed: ir, record;
+open: electrical`` after 91 minutes.

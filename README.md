@@ -73,10 +73,10 @@ slew over its limit at one pin (0.327 ns against 0.32 ns at SS, row `euphonium*:
 of `signoff/pending`); the partitions' inputs meet their 150 ps. Flat timing on it has
 no slew miss inside the partitions, and misses by 0.4 ps of setup and at 4 pins of the
 top's slew (row `flat_timing`). A full run of the top's sign-off on it (not a call of
-`make signoff`) passes 24 checks, among them equiv, gatesim, lvs, routing, power and
+`make signoff`) passes 27 checks, among them equiv, gatesim, lvs, drc, routing, power and
 the benches, keeps electrical open on that pin, and fails ir: 1.89% static drop on VSS
 against 1.5%, in the spine's bottom row, whose VSS rail has no via to the grid's M5
-straps (row `euphonium*:ir`, new; release 1.0 had 1.36%). Its drc was still running when this was written. The flat clock
+straps (row `euphonium*:ir`, new; release 1.0 had 1.36%). Its drc passes (the deck on 522 of 2,607 windows), and its record check fails only because `runs/signoff.csv` holds release 1.0's figures, which this run, not recorded, does not match (wire length 552,450 um against 568,150 um): SIGNOFF FAIL with 27 checks passed. The flat clock
 check still misses on `clk` (704.5 ps, skew 153.9 ps), and now on `aclk` too (642.5 ps at
 a lock-up latch behind a clock-net split buffer). No `make signoff` has run on this flow
 yet, so no release comes from it, and the metal stepping is not rebuilt on it.
