@@ -20,7 +20,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # partitions
-# vias only, from the die grid's M7 straps onto the partitions' M6 supply pins
+# vias only, from the die grid's M7 straps onto the partitions' M6 supply pins. the halo cuts the
+# die grid's straps around each partition; above and below a partition it is half a row less
+# than the rows' halo of 1.08 um, so that the rail at the rows' edge lies inside the grid and
+# gets its vias. with the same 1.08 um, the spine's bottom and top VSS rails had no via to the M5
+# straps, and the clock leaves along the bottom row drew their current through the rail from the
+# channels (sign-off's ir check on euphonium-route-13: 1.89% on VSS, against 1.5%)
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells caller \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.945 1.08 0.945}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}

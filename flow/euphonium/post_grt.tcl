@@ -148,6 +148,95 @@ repair_timing_helper -max_iterations 400 -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# the drivers of long nets one size up, while the estimate reads their slew over 60% of the
+# libraries' 320 ps. the estimate takes each layer's average capacitance, and a wire among many
+# parallel neighbours has more: in euphonium-route-13, over the 361 nets of 120 to 160 um that
+# neither a channel run nor a partition drives, the flow's extraction of the routed top gave a
+# median of 1.20 times the estimate's worst slew and 1.61 times at the 90th percentile (320 ps
+# over 1.61 is 199 ps), and the three worst spine nets, 117 to 161 um on M4 from a BUFx3 or an
+# INVx2, came to 1.32 to 1.52 times (u_link_hub/place12519/A: 214.9 ps estimated, 327.0 ps
+# extracted, over the limit at sign-off's slow corner). on that stage's estimate 97 nets over
+# 100 um were above 192 ps. the design repair's margin of 20% is kept for all other nets. the
+# channel runs, up to 2.3 times, are left as they are: their drivers are the channel step's.
+proc next_size {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> kind drive fast vt]} {
+    return "NULL"
+  }
+  # the next size on the ladder above the cell's drive
+  set ladder {BUF {2 3 4f 6f 8 12f 16f} INV {2 3 4 5 6 8 11 13}}
+  foreach step [dict get $ladder $kind] {
+    if {[string trimright $step f] > $drive} {
+      return [[ord::get_db] findMaster "${kind}x${step}_ASAP7_75t_$vt"]
+    }
+  }
+  return "NULL"
+}
+proc long_net_drivers {min_length bound} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set runs [dict create]
+  foreach net $channel_buffers::runs {
+    dict set runs [$net getName] 1
+  }
+  set up 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $runs [$net getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] < $min_length * $dbu} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $bound} {
+      continue
+    }
+    set bigger [next_size [$driver getMaster]]
+    if {$bigger eq "NULL"} {
+      incr left
+      continue
+    }
+    $driver swapMaster $bigger
+    incr up
+  }
+  return [list $up $left]
+}
+global_route -start_incremental
+set long_up 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  lassign [long_net_drivers 100.0 192.0] up left
+  puts "post_grt: long nets, round $round: $up drivers one size up, $left over 192 ps with no larger size"
+  incr long_up $up
+  # an estimate from placement takes the swapped cells' nets into the estimator's state again:
+  # without it the next design repair stops on EST-0104 (inconsistent parasitics state), as the
+  # first global-route stage with this step did, and a scratch session on euphonium-route-13's
+  # global-route result repeated it with one swap
+  estimate_parasitics -placement
+  if {$up == 0} {
+    break
+  }
+}
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_long_nets.rpt
+puts "post_grt: $long_up sizes up on long nets' drivers"
 closing_repair after_timing_repair 3
 
 estimate_parasitics -global_routing

@@ -9,3 +9,45 @@
 # design repair found 1, 2 and 4 slew violations. detailed routing had routed the trial's
 # overflow to no violation, so the tracks that this gives to global routing exist.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# a buffer beside each partition's scan output, on the top's side of the pin. the partition's
+# last buffer of a chain stands up to 100 um inside it, most of that wire on M2 and M3
+# (u_caller2's scan_out[3]: a BUFx16f 29 um across and 66 um up from the pin), and the partition's
+# view cannot show what that wire does to the top's wire beyond the pin: in euphonium-route-13
+# the top's estimate gave 68.9 ps of slew at the far end of caller_scan_out[11] (103 um), and
+# flat timing over both levels gave 353.4 ps at the same pin (320 ps allowed). the chain from
+# u_caller3 into u_caller4 missed setup there by 0.4 ps in flat timing. with a buffer at the pin
+# the partition's wire drives one input, and the buffer drives the top's wire. the buffers are
+# dont_touch, so that the step that takes repair buffers out of the margins leaves them.
+set scan_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set scan_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || ![string match "scan_out*" [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name "scan_out_buffer_$scan_buffers"
+    set buffer [odb::dbInst_create [ord::get_db_block] $scan_buffer_master $name]
+    set stub [odb::dbNet_create [ord::get_db_block] "${name}_in"]
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr scan_buffers
+  }
+}
+if {$scan_buffers == 0} {
+  utl::error FLW 9150 "no partition scan output found for its buffer"
+}
+detailed_placement
+puts "pre_grt: $scan_buffers buffers at the partitions' scan outputs"
