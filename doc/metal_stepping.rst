@@ -27,7 +27,8 @@ Changes
      - ``euphonium``
      - a solver register set by a solve that keeps any component for a non-positive
        determinant, ``STATUS[3]`` with its clear, and bit 3 of the register read data
-     - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 INVx1, 2 SDFHx1
+     - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 inverters, 2 SDFHx1 (``stepping-3``: the
+       inverters INVx1)
 
 The limit is 30 spare gates a change, flops included.
 
@@ -63,6 +64,16 @@ of each of them. A spare is free while every input but the scan and clock pins i
 its group's tie net. The spare inputs leave their ties, the touched nets lose their
 wires and are routed again (incremental global routing, then detailed routing).
 Nothing is placed, moved, resized or removed.
+
+An inverter is an INVx1 where one is free within reach; otherwise an OAI21x1, a
+NAND2x1 or a NOR2x1 takes its place, with every input on the inverted net. The
+singular-fit flag takes the two AOI21x1 beside ``status[2]`` before any other spare.
+On the placement of ``euphonium-route-13`` (which ``euphonium-route-14`` keeps),
+``zero_weight`` and ``status[2]`` lie 5.7 um apart and share their two nearest spare
+groups: taken in the change's order, the solver's gate took one of the only two AOI21x1
+within 20 um of ``status[2]``, and with that order mended, the third inverter found no
+free INVx1 within 20 um, so the stepping of the top stopped in ``make signoff`` on
+937630c. On that placement the change now takes an OAI21x1 for that inverter.
 
 The spare count is taken from the stepping layout against the base, as the spares
 whose inputs left their ties or whose outputs were connected. The same script fails

@@ -1,3 +1,29 @@
+# an inverter from a spare within reach of the anchors: an INVx1, or else an OAI21x1, a NAND2x1
+# or a NOR2x1 with every input on the net, each of which then inverts it. on the placement of
+# euphonium-route-13 zero_weight and status[2] lie 5.7 um apart and share their two nearest spare
+# groups, whose two INVx1 this change's first two inverters take, and the third found no INVx1
+# within 20 um
+proc inverter {anchors input output} {
+  foreach {kind pins} {INVx1 {A} OAI21x1 {A1 A2 B} NAND2x1 {A B} NOR2x1 {A B}} {
+    if {[spare::find $kind $anchors] ne "NULL"} {
+      set inst [spare::take $kind $anchors]
+      foreach pin $pins {
+        spare::drive $inst $pin $input
+      }
+      spare::output $inst Y $output
+      return $inst
+    }
+  }
+  utl::error ECO 23 "no free inverter within $spare::radius um of [join [lmap anchor $anchors {$anchor getName}] {, }]"
+}
+
+# the two AOI21x1 that STATUS.SINGULAR needs beside status[2] are taken first: on the placement
+# of euphonium-route-13 the solver's gate beside zero_weight took one of the only two within
+# 20 um of status[2], and the change stopped
+set status2 [spare::instance {u_registers/status\[2\]\$.*}]
+set hold [spare::take AOI21x1 [list $status2]]
+set status_next [spare::take AOI21x1 [list $status2]]
+
 # solver: a register beside zero_weight that a solve sets for one cycle when it keeps any
 # component for a non-positive determinant. the spare flop has only QN, so the flag's users
 # take it inverted.
@@ -47,7 +73,6 @@ set singular_n [spare::pin_net $singular QN]
 
 # STATUS.SINGULAR: status[3] is set by the flag and cleared by writing one to bit 3, as the
 # other bits are. the clear and the reset are taken from the gates of status[2].
-set status2 [spare::instance {u_registers/status\[2\]\$.*}]
 set status1 [spare::instance {u_registers/status\[1\]\$.*}]
 
 proc keep_gate {status} {
@@ -83,21 +108,15 @@ set write_data [spare::copy_near [spare::net "register_write_data\\\[3\\\]"] $st
 set status3 [spare::take SDFHx1 [list $status2]]
 set status3_n [spare::pin_net $status3 QN]
 
-set hold [spare::take AOI21x1 [list $status2]]
 spare::drive $hold A1 $write_data
 spare::drive $hold A2 [lindex $clear 0]
 spare::drive $hold B $status3_n
 spare::output $hold Y [spare::new_net u_registers/singular_hold]
 
-set hold_n [spare::take INVx1 [list $status2]]
-spare::drive $hold_n A [spare::pin_net $hold Y]
-spare::output $hold_n Y [spare::new_net u_registers/singular_hold_n]
+set hold_n [inverter [list $status2] [spare::pin_net $hold Y] [spare::new_net u_registers/singular_hold_n]]
 
-set reset_n [spare::take INVx1 [list $status2]]
-spare::drive $reset_n A [lindex $reset 0]
-spare::output $reset_n Y [spare::new_net u_registers/singular_reset]
+set reset_n [inverter [list $status2] [lindex $reset 0] [spare::new_net u_registers/singular_reset]]
 
-set status_next [spare::take AOI21x1 [list $status2]]
 spare::drive $status_next A1 $singular_n
 spare::drive $status_next A2 [spare::pin_net $hold_n Y]
 spare::drive $status_next B [spare::pin_net $reset_n Y]
@@ -122,9 +141,7 @@ spare::drive $selected A [spare::pin_net $low_index Y]
 spare::drive $selected B [lindex $index 2]
 spare::output $selected Y [spare::new_net u_registers/status_read]
 
-set status3_true [spare::take INVx1 [list $read_gate $status3]]
-spare::drive $status3_true A $status3_n
-spare::output $status3_true Y [spare::new_net u_registers/singular_status]
+set status3_true [inverter [list $read_gate $status3] $status3_n [spare::new_net u_registers/singular_status]]
 
 # the loads move before the new gate reads the old net
 set read_new [spare::new_net u_registers/read_data_3]
@@ -136,6 +153,4 @@ spare::drive $joined A2 [spare::pin_net $status3_true Y]
 spare::drive $joined B $read_data
 spare::output $joined Y [spare::new_net u_registers/read_data_3_n]
 
-set read_out [spare::take INVx1 [list $read_gate]]
-spare::drive $read_out A [spare::pin_net $joined Y]
-spare::output $read_out Y $read_new
+set read_out [inverter [list $read_gate] [spare::pin_net $joined Y] $read_new]

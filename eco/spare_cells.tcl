@@ -143,11 +143,10 @@ namespace eval spare {
     return 1
   }
 
-  # the free spare of this kind nearest to the anchors' centre, within the radius of every anchor
-  proc take {kind anchors} {
+  # the free spare of this kind nearest to the anchors' centre, within the radius of every
+  # anchor, or NULL
+  proc find {kind anchors} {
     variable radius
-    variable used
-    variable taken
     set x 0.0
     set y 0.0
     foreach anchor $anchors {
@@ -173,6 +172,15 @@ namespace eval spare {
         set best_distance $distance
       }
     }
+    return $best
+  }
+
+  # that spare, taken
+  proc take {kind anchors} {
+    variable radius
+    variable used
+    variable taken
+    set best [find $kind $anchors]
     if {$best eq "NULL"} {
       utl::error ECO 4 "no free $kind within $radius um of [join [lmap anchor $anchors {$anchor getName}] {, }]"
     }
