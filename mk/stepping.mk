@@ -76,9 +76,12 @@ $(eval $(call stepping_synth,caller))
 $(eval $(call stepping_synth,euphonium))
 
 # $(call stepping_eco,LEVEL,FURTHER ORFS ARGUMENTS): the change on the routed base, routed again,
-# then ORFS's final report and GDS stream from the edited database
+# then ORFS's final report and GDS stream from the edited database. the level's earlier stepping
+# results go first: in make signoff on 937630c the top's change stopped, and the layer XOR then
+# compared the new base with the stepping of the base before it (9 layers differed)
 define stepping_eco
 	@test -f $(stepping_base.$(1)) || { echo "no routed base $(stepping_base.$(1))"; exit 1; }
+	rm -f $(STEPPING)/$(1)/6_final.*
 	mkdir -p $(call stepping_results,$(1),$(1)) $(STEPPING)/$(1)
 	cp $(basename $(stepping_base.$(1))).sdc $(call stepping_results,$(1),$(1))/6_1_fill.sdc
 	cp $(basename $(stepping_base.$(1))).sdc $(call stepping_results,$(1),$(1))/6_final.sdc
