@@ -321,3 +321,60 @@ and builds the top again.
 
 The run ended ``SIGNOFF FAIL euphonium (not signed off): 27 passed; failed: ir, record;
 open: electrical`` after 91 minutes.
+
+The call of make signoff on 937630c
+-----------------------------------
+
+One call of ``make signoff`` in a fresh clone of 937630c (the flow of 729a5d5 and
+9c7a5c5 and this record), with ``build/`` linked to the project's build folder, from
+06:07 to about 07:57 on pinned threads (7 for the base lane, 8 for the stepping lane).
+Every flow stage of both levels was up to date by its content key, so the bases are
+``caller-route-3`` and ``euphonium-route-13`` as above. The clone lay outside the
+checkout's folder, so sign-off's lock check found nothing to compare and read
+not applicable at both levels; run afterwards in the checkout on the same limits
+(``signoff run ... --only lock``), it passes at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - outcome
+   * - ``signoff-caller``
+     - SIGNOFF PASS, 27 checks (setup +11.1 ps, hold +1.5 ps, ir 2 of 2, drc in 576 s);
+       recorded
+   * - ``signoff-euphonium``
+     - SIGNOFF OPEN, 26 checks pass; open ``electrical`` (the one pin,
+       ``u_link_hub/place12519/A`` 0.327 ns at SS) and ``ir`` (VSS 1.89%), both rows of
+       ``signoff/pending``; setup +7.2 ps at SS, hold +1.9 ps at FF, power 425.9 mW, drc
+       in 3,252 s; recorded (wire length 552,447 um)
+   * - project checks
+     - four-state, latency (22 cycles on every call), both scan shift checks (the top's
+       four chains of up to 12,069 flops), both layout checks and the gating case pass;
+       flat timing fails as read before (setup −0.4 ps across the boundary into
+       ``u_caller4``, 4 top pins over their slew limit at SS, worst ``place14649/A``
+       353.4 ps); the clock check fails as read before (``clk`` 704.5 ps and 153.9 ps,
+       ``aclk`` 642.5 ps)
+   * - ``stepping``
+     - ``caller``'s change routed (4 NOR2x1 spares, every change within its limit);
+       the top's change stopped: ``no free AOI21x1 within 20 um of
+       u_registers/status[2]`` (ECO-4). Neither stepping was signed off, since the
+       stepping target stops at its first failing step
+   * - ``stepping-xor``
+     - ``caller`` passes (17 layers, no difference); the top fails, 9 of 17 layers,
+       because it compared ``euphonium-route-13``'s GDS with the stepping GDS of
+       ``stepping-3`` (made on ``euphonium-route-11``), which the failed step had left
+
+``make signoff`` exited with an error: ``sign-off steps failed: project-checks stepping
+stepping-xor``.
+
+Why the top's change stopped, read by a dry run of the change on the routed database:
+``zero_weight`` and ``status[2]`` lie 5.7 um apart and share their two nearest spare
+groups (164 and 165). The change, in its order, took the solver's gates there first;
+the solver's ``AOI21x1`` took group 165's, the hold gate group 164's, and the next-state
+gate found none left within 20 um of ``status[2]``. Taking the two ``AOI21x1`` beside
+``status[2]`` first, the third inverter then found no free ``INVx1`` within 20 um of
+``u_registers/_324_`` and the spare flop. The change now takes those two first and
+builds an inverter from an ``OAI21x1``, ``NAND2x1`` or ``NOR2x1`` where no ``INVx1``
+is free (44125d7); its dry run on this database takes every spare it needs. The
+stepping's results are now removed before its change runs (9189e70), so that a change
+that stops leaves no GDS for the XOR.

@@ -11,19 +11,6 @@ caller,setup_slack_ns,0.01109
 caller,synth_cells,54437
 caller,timed_endpoints,22906
 caller,wire_length_um,319147
-euphonium,bench_subtile_cycles,21219
-euphonium,cell_area_um2,5301.1
-euphonium,core_area_um2,255165
-euphonium,die_area_um2,257559
-euphonium,excepted_endpoints,0
-euphonium,exceptions,2
-euphonium,hold_slack_ns,0.001423
-euphonium,period_ns,1
-euphonium,power_mw,425.723
-euphonium,setup_slack_ns,0.006593
-euphonium,synth_cells,28604
-euphonium,timed_endpoints,21016
-euphonium,wire_length_um,568150
 caller_stepping,cell_area_um2,8294.75
 caller_stepping,core_area_um2,25360.1
 caller_stepping,die_area_um2,26059.2
@@ -36,6 +23,19 @@ caller_stepping,setup_slack_ns,0.012022
 caller_stepping,synth_cells,54505
 caller_stepping,timed_endpoints,22906
 caller_stepping,wire_length_um,319268
+euphonium,bench_subtile_cycles,21219
+euphonium,cell_area_um2,5402.21
+euphonium,core_area_um2,255165
+euphonium,die_area_um2,257559
+euphonium,excepted_endpoints,0
+euphonium,exceptions,2
+euphonium,hold_slack_ns,0.001897
+euphonium,period_ns,1
+euphonium,power_mw,425.887
+euphonium,setup_slack_ns,0.007239
+euphonium,synth_cells,28604
+euphonium,timed_endpoints,21018
+euphonium,wire_length_um,552447
 euphonium_stepping,bench_subtile_cycles,21219
 euphonium_stepping,cell_area_um2,5301.1
 euphonium_stepping,core_area_um2,255165
