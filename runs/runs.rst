@@ -330,6 +330,37 @@ only shows what hold repair will face. Cells exclude taps.
      - 38,484
      - 5,402 um\ :sup:`2`
      - not read
+   * - ``euphonium-route-14``
+     - ``euphonium``
+     - df4f131
+     - the flow of 705795f: the grid's halo above and below the partitions half a row
+       less than the rows', buffers at the partitions' scan outputs, long nets' drivers a
+       size up at global routing; placement and tree as in ``euphonium-route-13``;
+       detailed routing
+     - +9.2 ps at global routing (estimate); −60.4 ps routed, +5.0 ps after the ECO
+       stages (flow); met at sign-off (slack check passes)
+     - 0 at global routing
+     - +9.8 ps at global routing; +2.3 ps after the ECO stages (flow); met at sign-off
+     - none after the first routing's extra iterations
+     - 0 (router); sign-off's drc: see the run's record
+     - 38,598
+     - 5,415 um\ :sup:`2`
+     - not read
+   * - ``euphonium-route-15``
+     - ``euphonium``
+     - df4f131
+     - trial, not released: the channel runs' drivers sized up too
+       (``euphonium_route_15.patch``), three global-route stages on
+       ``euphonium-route-14``'s tree; each stopped after its global routing was judged,
+       in or at the start of detailed routing
+     - +9.2 ps, −52.3 ps and −24.3 ps at global routing (estimate)
+     - 0, −142.8 ps and −42.5 ps at global routing
+     - +9.8, −18.2 and +9.7 ps at global routing
+     - none reported
+     - not routed
+     - not read
+     - not read
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -344,8 +375,11 @@ trials of its tree stage), ``stepping_1.rst`` and ``stepping_2.rst`` (the metal
 stepping), ``euphonium_route_11.rst`` (``euphonium-route-11`` and ``stepping-3``, from the one
 call of ``make signoff`` of release 1.0), ``euphonium_route_12.rst`` (the trial
 ``euphonium-route-12``, with its flow changes as ``euphonium_route_12.patch``, written by
-``git diff``), ``euphonium_route_13.rst`` (``euphonium-route-13`` and the scratch
-global-route stages before it). The routed top (``euphonium-route-13``) is shown in
+``git diff``), ``euphonium_route_13.rst`` (``euphonium-route-13``, the scratch
+global-route stages before it and the call of ``make signoff`` on 937630c),
+``euphonium_route_14.rst`` (``euphonium-route-14`` and the trial ``euphonium-route-15``,
+whose flow changes are ``euphonium_route_15.patch``, written by ``git diff`` against the
+flow of 705795f). The routed top (``euphonium-route-14``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

@@ -10,7 +10,7 @@ AXI4-Lite registers and the call outputs.
 
 ![euphonium after routing](runs/euphonium_route.png)
 
-The picture shows the routed top level (run `euphonium-route-13`, the main line's flow since 9c7a5c5): the eight partitions
+The picture shows the routed top level (run `euphonium-route-14`, the main line's flow since 705795f): the eight partitions
 in two rows with their pin edges toward the spine, the spine's cells between them
 (the solver, the link hub, the dispatcher, the AXI slave and the registers), the plain
 channels, the port wires up the middle channel, and the narrow west and south margins.
@@ -60,26 +60,38 @@ against 320 ps), which neither level's sign-off saw. The scan shift check now bu
 once more with one job when the compiler dies on a signal (`make scan-shift-crash-case`
 plants such a crash).
 
-**The main line's top since 9c7a5c5** is `euphonium-route-13` (`runs/euphonium_route_13.rst`),
-built by `make euphonium` on the flow of 729a5d5 and 9c7a5c5 with `caller-route-3`: the
-partition's timing views limit each data input to 150 ps of slew; at global routing the
-repair buffers that stood in a margin between spine cells come out, the channel runs go
-on M5 to M7, global routing keeps 15% of its tracks in reserve, and the design repair
-runs again in rounds; the tree stage puts a margin's clock gate on the margin's root;
-the ECO step aims data-path hold at 8 ps on the flow's extraction. Sign-off of the
-slack, electrical and clocks checks alone on it passes slack (+7.2 ps setup at SS,
-+1.9 ps hold at FF) and clocks (clock slew 38.7 ps at TT, none over), and leaves data
-slew over its limit at one pin (0.327 ns against 0.32 ns at SS, row `euphonium*:electrical`
-of `signoff/pending`); the partitions' inputs meet their 150 ps. Flat timing on it has
-no slew miss inside the partitions, and misses by 0.4 ps of setup and at 4 pins of the
-top's slew (row `flat_timing`). A full run of the top's sign-off on it (not a call of
-`make signoff`) passes 27 checks, among them equiv, gatesim, lvs, drc, routing, power and
-the benches, keeps electrical open on that pin, and fails ir: 1.89% static drop on VSS
-against 1.5%, in the spine's bottom row, whose VSS rail has no via to the grid's M5
-straps (row `euphonium*:ir`, new; release 1.0 had 1.36%). Its drc passes (the deck on 522 of 2,607 windows), and its record check fails only because `runs/signoff.csv` holds release 1.0's figures, which this run, not recorded, does not match (wire length 552,450 um against 568,150 um): SIGNOFF FAIL with 27 checks passed. The flat clock
-check still misses on `clk` (704.5 ps, skew 153.9 ps), and now on `aclk` too (642.5 ps at
-a lock-up latch behind a clock-net split buffer). No `make signoff` has run on this flow
-yet, so no release comes from it, and the metal stepping is not rebuilt on it.
+**The call of `make signoff` on 937630c** (`runs/euphonium_route_13.rst`), in a fresh
+clone with `build/` linked to the project's build folder, took the bases as they stood
+(`caller-route-3`, `euphonium-route-13`) and ran for 1 hour 50 minutes. `caller`: SIGNOFF
+PASS (27 checks). `euphonium`: SIGNOFF OPEN, 26 checks pass (setup +7.2 ps at SS, hold
++1.9 ps at FF, clocks, drc, lvs, equiv, gatesim, power 425.9 mW among them), open
+electrical (`u_link_hub/place12519/A`, 0.327 ns against 0.32 ns at SS) and ir (1.89% on
+VSS against 1.5%). Both runs recorded their figures in `runs/signoff.csv`. The clone lay
+outside the checkout's folder, so sign-off's lock check read not applicable there; run in
+the checkout on the same limits, it passes at both levels. Of the project's checks,
+four-state, latency, both scan shift checks, both layout checks and the gating case pass;
+flat timing and the clock check fail as before. The top's metal stepping stopped: its
+change found no free AOI21x1 within 20 um of `u_registers/status[2]` on this placement,
+and the layer XOR then compared the top's GDS with `stepping-3`'s, which the failed step
+had left (9 of 17 layers differ). The change and the stepping target are mended since
+(44125d7, 9189e70); the stepping has not run through with them. No release comes from
+this call.
+
+**The main line's top since 705795f** is `euphonium-route-14`
+(`runs/euphonium_route_14.rst`), built by `make euphonium` with `caller-route-3` on the
+flow of 705795f: the grid's halo above and below the partitions is half a row less than
+the rows', so that the spine's edge rails have their vias; a buffer stands beside each
+partition scan output; and after the timing repair at global routing, long nets' drivers
+go up a size while the estimate reads their slew over 192 ps. A run of the top's
+sign-off on it (not a call of `make signoff`) passes ir (0.44% on VDD, 0.45% on VSS;
+the check fails only because the pending row `euphonium*:ir` covers nothing, and the row
+is removed since), slack, clocks, lvs, routing, equiv, gatesim and the benches, and keeps
+electrical open on one pin: `channel_buffer_270/A`, 0.3455 ns at SS, at the far end of
+a channel run that global routing put on M3 (row `euphonium*:electrical`). Flat timing
+on it meets setup (+5.0 ps, +7.4 ps across the partitions' boundary) and hold (+1.5 ps),
+and misses only at the same pin (row `flat_timing`). Three global-route stages of a
+further pass, `euphonium-route-15`, which sized up the channel runs' drivers too, were
+judged and stopped (`runs/euphonium_route_15.patch`).
 
 ## Targets and results
 
