@@ -90,7 +90,13 @@ Sign-off and the flat checks
 ----------------------------
 
 A run of ``signoff run signoff/euphonium.toml`` on it (folder ``euphonium-r14``, six jobs,
-the pending list of 937630c), not a call of ``make signoff``:
+the pending list of 937630c), not a call of ``make signoff``, in the clone's build folder,
+which held no sign-off run of the partition: its levels check failed for that ("no run of
+its own has judged this GDS"), its power check counted the top's cells alone (11.3 mW),
+and so its ir check read the drop of the top's own current. Those three checks were run
+again in the checkout, with the routed top copied into the project's build folder beside
+the partition's sign-off run of the call on 937630c (folder ``euphonium-r14-levels``):
+levels passes, power 425.9 mW in all, ir 1.22% on VDD and 1.36% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +106,26 @@ the pending list of 937630c), not a call of ``make signoff``:
      - ``euphonium-route-14``
    * - slack
      - +7.2 ps setup at SS, +1.9 ps hold at FF
-     - passes (30 of 30)
+     - +5.0 ps setup at SS, +2.2 ps hold at FF
    * - electrical
      - ``u_link_hub/place12519/A`` 0.327 ns at SS
      - ``channel_buffer_270/A`` 0.3455 ns at SS, 0.3355 at TT, 0.3307 at FF, the one pin
    * - ir
      - VSS 1.89% (1.5% allowed)
-     - VDD 0.44%, VSS 0.45% (worst 3.1 mV); the check fails only because the pending
-       row ``euphonium*:ir`` covers nothing
+     - VDD 1.22%, VSS 1.36% with the partitions' power (``euphonium-r14-levels``, with the
+       pending list without the ``ir`` row); 0.44% and 0.45% with the top's cells alone in
+       ``euphonium-r14``, where the check failed only because the pending row
+       ``euphonium*:ir`` covered nothing
+   * - drc
+     - passes (522 of 2,607 windows)
+     - passes (the same windows, 3,939 s)
+   * - levels, power
+     - pass, 425.9 mW
+     - pass, 425.9 mW (``euphonium-r14-levels``)
+   * - record
+     - recorded
+     - fails, as a run that is not recorded must: power and wire length differ from the
+       call's figures in ``signoff.csv``
    * - clocks, lvs, routing, equiv, gatesim, power, bench, coverage
      - pass
      - pass

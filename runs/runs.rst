@@ -338,11 +338,12 @@ only shows what hold repair will face. Cells exclude taps.
        size up at global routing; placement and tree as in ``euphonium-route-13``;
        detailed routing
      - +9.2 ps at global routing (estimate); −60.4 ps routed, +5.0 ps after the ECO
-       stages (flow); met at sign-off (slack check passes)
-     - 0 at global routing
-     - +9.8 ps at global routing; +2.3 ps after the ECO stages (flow); met at sign-off
+       stages (flow); +5.0 ps (sign-off)
+     - 0 at global routing; 0 (sign-off)
+     - +9.8 ps at global routing; +2.3 ps after the ECO stages (flow); +2.2 ps at FF
+       (sign-off)
      - none after the first routing's extra iterations
-     - 0 (router); sign-off's drc: see the run's record
+     - 0 (router); sign-off's drc passes (522 of 2,607 windows)
      - 38,598
      - 5,415 um\ :sup:`2`
      - not read

@@ -83,11 +83,13 @@ flow of 705795f: the grid's halo above and below the partitions is half a row le
 the rows', so that the spine's edge rails have their vias; a buffer stands beside each
 partition scan output; and after the timing repair at global routing, long nets' drivers
 go up a size while the estimate reads their slew over 192 ps. A run of the top's
-sign-off on it (not a call of `make signoff`) passes ir (0.44% on VDD, 0.45% on VSS;
-the check fails only because the pending row `euphonium*:ir` covers nothing, and the row
-is removed since), slack, clocks, lvs, routing, equiv, gatesim and the benches, and keeps
+sign-off on it (not a call of `make signoff`) passes slack (+5.0 ps setup at SS, +2.2 ps
+hold at FF), clocks, drc, lvs, routing, equiv, gatesim and the benches, and keeps
 electrical open on one pin: `channel_buffer_270/A`, 0.3455 ns at SS, at the far end of
-a channel run that global routing put on M3 (row `euphonium*:electrical`). Flat timing
+a channel run that global routing put on M3 (row `euphonium*:electrical`). Its ir, levels
+and power checks, run again beside the partition's sign-off run (the first run's build
+folder had none), pass: 1.22% on VDD and 1.36% on VSS, 425.9 mW in all; the pending row
+`euphonium*:ir` is removed. Flat timing
 on it meets setup (+5.0 ps, +7.4 ps across the partitions' boundary) and hold (+1.5 ps),
 and misses only at the same pin (row `flat_timing`). Three global-route stages of a
 further pass, `euphonium-route-15`, which sized up the channel runs' drivers too, were
