@@ -174,3 +174,17 @@ stage). In each, the channel runs' drivers also go up a size while the estimate 
 ``euphonium-route-14`` lost 69.6 ps of setup from its global routing to its detailed
 routing, which the ECO stage made up; the third stage, 33.5 ps short of it at global
 routing, was not taken on to detailed routing, and the trial stopped.
+
+Where the runs on M3 come from
+------------------------------
+
+A scratch global-route stage of ``euphonium-route-14`` (its tree stage, the flow of
+705795f, with the stage's script printing, after every incremental pass, the runs whose
+longest guide lies on M2 to M4) came out as the run did (worst channel run 191.8 ps at
+``channel_buffer_59/A``) and printed the same four runs after every pass, from the first
+round of design repair after the channel step to the guides written:
+``channel_buffer_58_out``, ``channel_buffer_237_out``, ``channel_buffer_269_out`` and
+``channel_buffer_283_out``, 4 of 151. So the channel step's own incremental route, in
+which the runs are clock nets with the clock layers M5 to M7, puts them there, and no
+later pass moves them.
+
