@@ -91,7 +91,9 @@ and power checks, run again beside the partition's sign-off run (the first run's
 folder had none), pass: 1.22% on VDD and 1.36% on VSS, 425.9 mW in all; the pending row
 `euphonium*:ir` is removed. Flat timing
 on it meets setup (+5.0 ps, +7.4 ps across the partitions' boundary) and hold (+1.5 ps),
-and misses only at the same pin (row `flat_timing`). Three global-route stages of a
+and misses only at the same pin (row `flat_timing`). The flat clock check misses as
+before: `clk` 707.3 ps and skew 159.4 ps, `aclk` 643.1 ps (row `clock_tree`). No call of
+`make signoff` has run on this flow, so no release comes from it. Three global-route stages of a
 further pass, `euphonium-route-15`, which sized up the channel runs' drivers too, were
 judged and stopped (`runs/euphonium_route_15.patch`).
 
