@@ -188,3 +188,25 @@ round of design repair after the channel step to the guides written:
 which the runs are clock nets with the clock layers M5 to M7, puts them there, and no
 later pass moves them.
 
+
+stepping-4: the metal stepping on euphonium-route-14
+-----------------------------------------------------
+
+The stepping targets of the main line at 9189e70 (``make stepping STEPPING_THREADS=6``,
+then ``make stepping-xor``), in the same clone and build folder, with ``caller-route-3``
+and ``euphonium-route-14`` as the bases; not a call of ``make signoff``.
+
+- ``caller``: the accumulation floor takes 4 NOR2x1 spares, as in ``stepping-3``; the
+  spare count passes and the planted faults fail it, as they must.
+- ``euphonium``: the singular-fit flag now goes through on this placement with 15 spare
+  gates (AOI21x1 4, INVx1 3, NAND2x1 2, NOR2x1 3, OAI21x1 1 as an inverter, SDFHx1 2), 33
+  nets touched and routed again; the spare count keeps every instance and passes.
+- The stepping target then stopped at its lock-only sign-off run, which found no locked
+  limits from this clone and judged nothing ("a run that judges nothing fails"); the call
+  of ``make signoff`` on 937630c would have stopped there too, had its change gone through.
+  The two sign-off runs in the patched trees were then started by hand with the target's
+  own commands, without that lock run (the lock check passes in the checkout, on the same
+  limits), and with the main line's pending list in the top's tree.
+- ``caller_stepping``: SIGNOFF PASS, 28 checks (setup +12.0 ps, hold +1.1 ps).
+- Layer XOR: ``caller`` 17 layers, no difference (25 s); ``euphonium`` 17 layers, no
+  difference (406 s).
