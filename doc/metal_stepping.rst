@@ -28,7 +28,7 @@ Changes
      - a solver register set by a solve that keeps any component for a non-positive
        determinant, ``STATUS[3]`` with its clear, and bit 3 of the register read data
      - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 inverters, 2 SDFHx1 (``stepping-3``: the
-       inverters INVx1)
+       inverters INVx1; ``stepping-4``: 3 INVx1 and 1 OAI21x1)
 
 The limit is 30 spare gates a change, flops included.
 
@@ -73,7 +73,8 @@ On the placement of ``euphonium-route-13`` (which ``euphonium-route-14`` keeps),
 groups: taken in the change's order, the solver's gate took one of the only two AOI21x1
 within 20 um of ``status[2]``, and with that order mended, the third inverter found no
 free INVx1 within 20 um, so the stepping of the top stopped in ``make signoff`` on
-937630c. On that placement the change now takes an OAI21x1 for that inverter.
+937630c. On that placement the change now takes an OAI21x1 for that inverter
+(``stepping-4``, on ``euphonium-route-14``: 15 spare gates, layer XOR empty).
 
 The spare count is taken from the stepping layout against the base, as the spares
 whose inputs left their ties or whose outputs were connected. The same script fails
