@@ -186,7 +186,9 @@ round of design repair after the channel step to the guides written:
 ``channel_buffer_58_out``, ``channel_buffer_237_out``, ``channel_buffer_269_out`` and
 ``channel_buffer_283_out``, 4 of 151. So the channel step's own incremental route, in
 which the runs are clock nets with the clock layers M5 to M7, puts them there, and no
-later pass moves them.
+later pass moves them. The middle channel is full on its upper layers: across y 75 um
+(the south row's middle), the guides of ``euphonium-route-14`` hold 157 nets in it
+(121 on M5, 30 on M7, 6 on M3), and 6 and 1 in the west and east channels.
 
 
 stepping-4: the metal stepping on euphonium-route-14
