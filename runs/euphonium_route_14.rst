@@ -188,7 +188,8 @@ round of design repair after the channel step to the guides written:
 which the runs are clock nets with the clock layers M5 to M7, puts them there, and no
 later pass moves them. The middle channel is full on its upper layers: across y 75 um
 (the south row's middle), the guides of ``euphonium-route-14`` hold 157 nets in it
-(121 on M5, 30 on M7, 6 on M3), and 6 and 1 in the west and east channels.
+(121 on M5, 30 on M7, 6 on M3), and 6 and 1 in the other two channels (between
+``u_caller0`` and ``u_caller1``, and between ``u_caller2`` and ``u_caller3``).
 
 
 stepping-4: the metal stepping on euphonium-route-14
