@@ -213,3 +213,9 @@ and ``euphonium-route-14`` as the bases; not a call of ``make signoff``.
 - ``caller_stepping``: SIGNOFF PASS, 28 checks (setup +12.0 ps, hold +1.1 ps).
 - Layer XOR: ``caller`` 17 layers, no difference (25 s); ``euphonium`` 17 layers, no
   difference (406 s).
+- ``euphonium_stepping``: SIGNOFF OPEN, 28 checks pass (equiv to the patched RTL, frozen,
+  goals 6 of 6, the patched benches, drc on the same 522 windows, lvs, levels, ir, power
+  425.9 mW; setup +4.3 ps at SS, hold +2.9 ps at FF), open electrical on the base's pin,
+  ``channel_buffer_270/A`` at 0.3455 ns, under the row ``euphonium*:electrical``. Not
+  recorded into ``signoff.csv``: the two runs wrote their figures into the patched trees
+  only.

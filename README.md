@@ -93,7 +93,12 @@ folder had none), pass: 1.22% on VDD and 1.36% on VSS, 425.9 mW in all; the pend
 on it meets setup (+5.0 ps, +7.4 ps across the partitions' boundary) and hold (+1.5 ps),
 and misses only at the same pin (row `flat_timing`). The flat clock check misses as
 before: `clk` 707.3 ps and skew 159.4 ps, `aclk` 643.1 ps (row `clock_tree`). No call of
-`make signoff` has run on this flow, so no release comes from it. Three global-route stages of a
+`make signoff` has run on this flow, so no release comes from it. The metal stepping on
+it (`stepping-4`, run with the stepping targets, not in a call of `make signoff`) goes
+through with the mended change: the top's flag takes 15 spare gates, both layer XORs are
+empty (17 layers), `caller_stepping` ends SIGNOFF PASS (28 checks) and
+`euphonium_stepping` SIGNOFF OPEN with 28 checks passed (equiv, frozen, goals, drc, lvs
+among them; setup +4.3 ps, hold +2.9 ps) and the base's one electrical pin open. Three global-route stages of a
 further pass, `euphonium-route-15`, which sized up the channel runs' drivers too, were
 judged and stopped (`runs/euphonium_route_15.patch`).
 
