@@ -258,13 +258,24 @@ foreach net $channel_buffers::runs {
 }
 puts [format "post_grt: worst slew at the far end of a channel run %.1f ps at %s" $worst_run $worst_run_pin]
 set layers [dict create]
+# a run with a guide of 10 um or more below M5 is on the layers that the channels do not give it
+# (pre_grt.tcl); it is named here for the run's record
+set low_runs {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach net $channel_buffers::runs {
   foreach guide [$net getGuides] {
-    dict incr layers [[$guide getLayer] getName]
+    set layer [[$guide getLayer] getName]
+    dict incr layers $layer
+    set box [$guide getBox]
+    if {[lsearch {M2 M3 M4} $layer] >= 0 && max([$box dx], [$box dy]) >= 10 * $dbu
+        && [lsearch $low_runs [$net getName]] < 0} {
+      lappend low_runs [$net getName]
+    }
   }
   $net setSigType SIGNAL
 }
 puts "post_grt: channel runs' route guides by layer: $layers"
+puts "post_grt: [llength $low_runs] channel runs with a guide of 10 um or more on M2 to M4: $low_runs"
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # the clock trunk's buffers and roots are dont_touch from the tree on, and global_connect skips

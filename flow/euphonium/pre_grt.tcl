@@ -10,6 +10,27 @@
 # overflow to no violation, so the tracks that this gives to global routing exist.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
+# no M3 in the south row's channels. the channel runs (post_grt.tcl) are clock nets with the
+# clock layers M5 to M7 while global routing routes them, but its first, two-dimensional pass
+# counts every vertical layer's tracks in a gcell, M3's among them: in euphonium-route-14 it sent
+# four runs of the middle channel through gcell columns whose M5 was full and whose M7 the
+# grid's straps cover (x 391.6 to 392.8 um), and the layer assignment then put them on M3 (the
+# run to channel_buffer_270/A: 0.3455 ns of slew at sign-off's slow corner, 320 ps allowed),
+# while M7 in the same channel held 30 nets of its some 150 tracks. with M3 taken out of the
+# channels, the two-dimensional pass sees the tracks that the runs may use. no other net needs
+# M3 there: the partitions' pins are on M5 and M6, and the horizontal layers are left as they are.
+source flow/euphonium/geometry.tcl
+namespace eval channel_layers {
+  lassign [geometry::partition_size] width
+  lassign [geometry::spine_span] spine_south
+  foreach column {0 1 2} {
+    lassign [geometry::origin $column south] west
+    set east [expr {$west + $width + $geometry::channel}]
+    set_global_routing_region_adjustment \
+      [list [expr {$west + $width}] $geometry::south $east $spine_south] -layer M3 -adjustment 1.0
+  }
+}
+
 # a buffer beside each partition's scan output, on the top's side of the pin. the partition's
 # last buffer of a chain stands up to 100 um inside it, most of that wire on M2 and M3
 # (u_caller2's scan_out[3]: a BUFx16f 29 um across and 66 um up from the pin), and the partition's
