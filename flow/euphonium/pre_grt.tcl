@@ -19,15 +19,21 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # while M7 in the same channel held 30 nets of its some 150 tracks. with M3 taken out of the
 # channels, the two-dimensional pass sees the tracks that the runs may use. no other net needs
 # M3 there: the partitions' pins are on M5 and M6, and the horizontal layers are left as they are.
+# the partition's view leaves M1 to M6 open in a strip of 1.08 um along its east and west edges,
+# and the region takes those strips in too: with the channel alone, a first global-route stage
+# put one run on M3 in the strip beside the middle channel (net15716, 138 um, 190.7 ps at its far
+# end on the estimate).
 source flow/euphonium/geometry.tcl
 namespace eval channel_layers {
+  variable strip 1.08
   lassign [geometry::partition_size] width
   lassign [geometry::spine_span] spine_south
   foreach column {0 1 2} {
     lassign [geometry::origin $column south] west
     set east [expr {$west + $width + $geometry::channel}]
     set_global_routing_region_adjustment \
-      [list [expr {$west + $width}] $geometry::south $east $spine_south] -layer M3 -adjustment 1.0
+      [list [expr {$west + $width - $strip}] $geometry::south [expr {$east + $strip}] $spine_south] \
+      -layer M3 -adjustment 1.0
   }
 }
 
