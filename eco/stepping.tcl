@@ -46,9 +46,15 @@ global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/stepping_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
-# one more attempt after DRT-1231, with the wires of the nets that the router named destroyed too.
-# the names are read back from this run's log, the only place where the router gives them.
-if {[catch {detailed_route {*}$route_args} message]} {
+# more attempts after DRT-1231, each with the wires of the nets that the router has named so far
+# destroyed too, up to five in all. the names are read back from this run's log, the only place
+# where the router gives them. on euphonium-route-16 the second attempt stopped on another pin
+# of the same lane (u_solver/g_lane[3].u_lane/control[29]/SI) after two passes.
+set attempt 1
+while {[catch {detailed_route {*}$route_args} message]} {
+  if {$attempt >= 5} {
+    utl::error ECO 13 "detailed routing failed after $attempt attempts: $message"
+  }
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set pins {}
   foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $log]] {
@@ -71,8 +77,9 @@ if {[catch {detailed_route {*}$route_args} message]} {
   if {$again == 0} {
     utl::error ECO 12 "detailed routing failed: $message"
   }
-  detailed_route {*}$route_args
+  incr attempt
 }
+puts "stepping: routed in $attempt attempts"
 
 check_antennas -report_file $::env(REPORTS_DIR)/stepping_antennas.log
 if {![design_is_routed]} {
