@@ -112,10 +112,12 @@ Flow
 
 The detailed router works over the whole block, however few nets lost their wires,
 and can stop with DRT-1231 on a pin of a net that the change did not touch. The
-script then destroys the wires of the nets that the router named and routes once
-more. ``STEPPING_REROUTE.euphonium`` names such a pin of the top's base
-(``euphonium-route-10``), so that its net loses its wires ahead of the first attempt:
-the router named it only after two full passes.
+script then destroys the wires of the nets that the router has named so far and routes
+again, up to five attempts in all. ``STEPPING_REROUTE.euphonium`` names such pins of the
+top's bases, so that their nets lose their wires ahead of the first attempt: one of
+``euphonium-route-10``, which the router named only after two full passes, and two of
+``euphonium-route-16``, on which the stepping in the call of ``make signoff`` on 2e7928c
+stopped, one in each of its two attempts (the second after two passes).
 
 ``STEPPING_CALLER_BASE`` and ``STEPPING_TOP_BASE`` name the routed bases. They
 default to the flow's own results, and may name a copy while a level is being

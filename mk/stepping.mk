@@ -149,15 +149,18 @@ stepping_record = { grep -v '^$(1),' $(CURDIR)/runs/signoff.csv; grep '^$(1),' $
 
 # sign-off inside the patched trees, each with the configuration as it stands in the checkout;
 # the lock check needs the checkout itself, so it runs there on its own
+# the configuration and the pending list go into the patched tree at each run: the tree is made
+# again only when the sources it patches change, and kept an old pending list otherwise (the top's
+# stepping after the call of make signoff on 2e7928c)
 stepping-signoff-caller: $(STEPPING)/tree/caller/.done
-	cp signoff/caller_stepping.toml $(STEPPING)/tree/caller/signoff/
+	cp signoff/caller_stepping.toml signoff/pending $(STEPPING)/tree/caller/signoff/
 	signoff run signoff/caller_stepping.toml --only lock --out $(STEPPING)/signoff-caller-lock
 	cd $(STEPPING)/tree/caller && signoff run signoff/caller_stepping.toml --record -D base=$(dir $(STEPPING_CALLER_BASE)) \
 	  --out $(STEPPING)/signoff-caller -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS); \
 	  status=$$?; $(call stepping_record,caller_stepping,caller) && exit $$status
 
 stepping-signoff-euphonium: $(STEPPING)/tree/euphonium/.done
-	cp signoff/euphonium_stepping.toml $(STEPPING)/tree/euphonium/signoff/
+	cp signoff/euphonium_stepping.toml signoff/pending $(STEPPING)/tree/euphonium/signoff/
 	signoff run signoff/euphonium_stepping.toml --only lock --out $(STEPPING)/signoff-euphonium-lock
 	cd $(STEPPING)/tree/euphonium && signoff run signoff/euphonium_stepping.toml --record -D base=$(dir $(STEPPING_TOP_BASE)) \
 	  --out $(STEPPING_TOP_SIGNOFF) -j $(STEPPING_THREADS) $(STEPPING_SIGNOFF_ARGS); \
