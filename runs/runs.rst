@@ -362,6 +362,21 @@ only shows what hold repair will face. Cells exclude taps.
      - not read
      - not read
      - not read
+   * - ``euphonium-route-16``
+     - ``euphonium``
+     - df4f131
+     - the flow of bf524a7: no M3 in the south row's channels and the partitions' open
+       strips beside them at global routing; placement and tree as in
+       ``euphonium-route-14``; detailed routing
+     - +10.3 ps at global routing (estimate); −24.5 ps routed, +1.3 ps after the ECO
+       stages (flow); +1.3 ps (sign-off, in the call of ``make signoff`` on 2e7928c)
+     - 0 at global routing; 0 (sign-off)
+     - +9.9 ps at global routing; +2.6 ps after the ECO stages (flow); +2.0 ps at FF (sign-off)
+     - none after the first routing's extra iterations
+     - 0 (router); sign-off's drc passes (522 of 2,607 windows)
+     - 38,482
+     - 5,406 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -380,7 +395,8 @@ call of ``make signoff`` of release 1.0), ``euphonium_route_12.rst`` (the trial
 global-route stages before it and the call of ``make signoff`` on 937630c),
 ``euphonium_route_14.rst`` (``euphonium-route-14`` and the trial ``euphonium-route-15``,
 whose flow changes are ``euphonium_route_15.patch``, written by ``git diff`` against the
-flow of 705795f). The routed top (``euphonium-route-14``) is shown in
+flow of 705795f), ``euphonium_route_16.rst`` (``euphonium-route-16``, the call of
+``make signoff`` on it and ``stepping-5``). The routed top (``euphonium-route-16``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

@@ -24,18 +24,18 @@ caller_stepping,synth_cells,54505
 caller_stepping,timed_endpoints,22906
 caller_stepping,wire_length_um,319268
 euphonium,bench_subtile_cycles,21219
-euphonium,cell_area_um2,5402.21
+euphonium,cell_area_um2,5405.81
 euphonium,core_area_um2,255165
 euphonium,die_area_um2,257559
 euphonium,excepted_endpoints,0
 euphonium,exceptions,2
-euphonium,hold_slack_ns,0.001897
+euphonium,hold_slack_ns,0.001971
 euphonium,period_ns,1
-euphonium,power_mw,425.887
-euphonium,setup_slack_ns,0.007239
+euphonium,power_mw,425.86
+euphonium,setup_slack_ns,0.001289
 euphonium,synth_cells,28604
 euphonium,timed_endpoints,21018
-euphonium,wire_length_um,552447
+euphonium,wire_length_um,552777
 euphonium_stepping,bench_subtile_cycles,21219
 euphonium_stepping,cell_area_um2,5301.1
 euphonium_stepping,core_area_um2,255165
