@@ -74,7 +74,10 @@ groups: taken in the change's order, the solver's gate took one of the only two 
 within 20 um of ``status[2]``, and with that order mended, the third inverter found no
 free INVx1 within 20 um, so the stepping of the top stopped in ``make signoff`` on
 937630c. On that placement the change now takes an OAI21x1 for that inverter
-(``stepping-4``, on ``euphonium-route-14``: 15 spare gates, layer XOR empty).
+(``stepping-4``, on ``euphonium-route-14``: 15 spare gates, layer XOR empty). On
+``euphonium-route-16``, the same placement, the change takes the same 15 spare gates, but
+the detailed router of the stepping stops with DRT-1231 on a scan flop's pin of the solver
+in every attempt (``stepping-5``, row ``stepping_route`` of ``signoff/pending``).
 
 The spare count is taken from the stepping layout against the base, as the spares
 whose inputs left their ties or whose outputs were connected. The same script fails
@@ -117,7 +120,10 @@ again, up to five attempts in all. ``STEPPING_REROUTE.euphonium`` names such pin
 top's bases, so that their nets lose their wires ahead of the first attempt: one of
 ``euphonium-route-10``, which the router named only after two full passes, and two of
 ``euphonium-route-16``, on which the stepping in the call of ``make signoff`` on 2e7928c
-stopped, one in each of its two attempts (the second after two passes).
+stopped, one in each of its two attempts (the second after two passes). The stepping
+fails when the router's report of its last attempt lists any violation
+(``eco/route_check.tcl``): the router ends its passes with violations left once it
+reaches its last iteration, and every net then counts as routed.
 
 ``STEPPING_CALLER_BASE`` and ``STEPPING_TOP_BASE`` name the routed bases. They
 default to the flow's own results, and may name a copy while a level is being

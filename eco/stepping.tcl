@@ -81,6 +81,12 @@ while {[catch {detailed_route {*}$route_args} message]} {
 }
 puts "stepping: routed in $attempt attempts"
 
+source eco/route_check.tcl
+set violations [route_violations $::env(REPORTS_DIR)/stepping_drc.rpt]
+if {$violations > 0} {
+  utl::error ECO 14 "the stepping route ends with $violations violations (stepping_drc.rpt)"
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/stepping_antennas.log
 if {![design_is_routed]} {
   utl::error ECO 10 "the stepping has unrouted nets"

@@ -176,3 +176,35 @@ passes with DRT-1231 at ``u_solver/g_lane[3].u_lane/control[29]$_SDFF_PN0_/SI``.
 touch. The top's layer XOR then found no stepping GDS, the stepping target did not reach
 its sign-off runs, and ``make signoff`` exited with an error (``project-checks``,
 ``stepping``, ``stepping-xor``).
+
+stepping-5: the stepping after the call
+---------------------------------------
+
+With the script's retries up to five attempts (fc85d3f), the two pins in the top's reroute
+list, and the pending list copied into the patched trees (62f1a43), in the same clone and
+build folder, by hand with the stepping targets:
+
+- ``make stepping-signoff-caller STEPPING_THREADS=7`` on the partition's stepping of the
+  call's lane: SIGNOFF PASS caller_stepping, 28 checks (setup +12.0 ps, hold +1.1 ps, the
+  figures of ``stepping-3`` and ``stepping-4``); ``make stepping-enable-slack``: the four
+  enables 316.8, 322.2, 322.4 and 334.1 ps at SS.
+- ``make stepping-euphonium STEPPING_THREADS=8``: the change took the same 15 spare gates
+  and touched the same 33 nets; with the three pins of the reroute list, the nets of
+  ``u_solver/g_lane[3].u_lane/write_value[24]``, ``net15484`` and ``_0079_`` lost their
+  wires too. The first attempt stopped after two passes with DRT-1231 at
+  ``u_solver/g_lane[3].u_lane/coefficient_b[10]$_DFF_P_/SE``, the second after two
+  passes at ``u_solver/g_lane[1].u_lane/mean_y[14]$_DFF_P_/SI``; the third ran the
+  router's 64 passes and ended with 824 violations (Metal Spacing on M1 among them, on
+  clock nets such as ``clk_register_root_1_spine_out``), 14:57 to 16:41. The script took
+  that as routed, as it checked only that every net had its wires, and the spare count
+  passed (15 spare gates). Since then the script fails when the router's report lists a
+  violation (``eco/route_check.tcl``); read on this run's report it gives 824, on
+  ``stepping-3``'s report of the top 0, and on a missing report an error. No sign-off ran
+  on the top's stepping, and its layer XOR did not run.
+
+The pins that the router names are all inputs (SI, SE, D) of ``SDFHx1_ASAP7_75t_L`` scan
+flops of the solver, on nets that the change did not touch, and each attempt names
+another; the violations after the router's first pass grew from attempt to attempt (832,
+1,085, 1,497), and the attempt that ran through left 824. So the retries do not converge on
+this base, and the cause, why the router finds no access point on pins that the base's own
+routing reached, was not found here.

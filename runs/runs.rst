@@ -377,6 +377,21 @@ only shows what hold repair will face. Cells exclude taps.
      - 38,482
      - 5,406 um\ :sup:`2`
      - not read
+   * - ``stepping-5``
+     - both
+     - df4f131 with both changes
+     - ECO on ``caller-route-3`` (the call's stepping lane) and ``euphonium-route-16``
+       (after the call, fc85d3f); the partition's sign-off and enable slack after the
+       call; the top's detailed routing stopped twice on DRT-1231, and its third attempt
+       ended with 824 violations
+     - ``caller`` +12.0 ps (sign-off); top not signed off
+     - 0 (``caller``)
+     - ``caller`` +1.1 ps (sign-off, at FF)
+     - not read
+     - ``caller``: sign-off routing, drc and lvs pass; top 824 (router)
+     - unchanged
+     - unchanged
+     - unchanged
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -396,7 +411,7 @@ global-route stages before it and the call of ``make signoff`` on 937630c),
 ``euphonium_route_14.rst`` (``euphonium-route-14`` and the trial ``euphonium-route-15``,
 whose flow changes are ``euphonium_route_15.patch``, written by ``git diff`` against the
 flow of 705795f), ``euphonium_route_16.rst`` (``euphonium-route-16``, the call of
-``make signoff`` on it and ``stepping-5``). The routed top (``euphonium-route-16``) is shown in
+``make signoff`` on 2e7928c and ``stepping-5``). The routed top (``euphonium-route-16``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.
