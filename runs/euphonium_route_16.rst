@@ -117,7 +117,7 @@ over its slew limit (``euphonium-route-14``: one, ``channel_buffer_270/A`` at 34
 The call of make signoff on 2e7928c
 -----------------------------------
 
-A first call on 98432d0 (13:09) was stopped after 36 minutes, when its top sign-off had
+A first call on 98432d0 was stopped after 32 minutes (13:09 to 13:41), when its top sign-off had
 read electrical: no pin over its slew limit at any corner (worst 0.3006 ns at SS at
 ``channel_buffer_84/A``, against 0.32 ns), and the check failed only on the pending row
 ``euphonium*:electrical``, which then covered nothing ("remove the row"). The row was
