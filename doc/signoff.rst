@@ -28,10 +28,7 @@ After detailed routing each level runs an ECO stage on the routed database, time
 the flow's own extraction of its wires (``flow/common/eco.tcl``). Cells on failing setup
 paths go to the fastest threshold voltage and cells on failing hold paths to a slower
 one, while the other check stays met. The flavours of a cell share footprint and pins,
-so no wire moves. Clock buffers and clock gates on a launch path are left as they are,
-because each of them clocks every register below it: in ``caller-route-4`` the hold
-step had slowed seven tree buffers above one spare flop, from the root down, and the
-partition's latest register came 18 ps later. The top then runs a step of its own on the same extraction
+so no wire moves. The top then runs a step of its own on the same extraction
 (``flow/euphonium/eco_top.tcl``): the driver of each pin over its slew limit goes to
 the fastest flavour, and, for a hold path whose cells are all at the slowest flavour
 already, the clock buffers between the capturing register and its root go faster one

@@ -408,6 +408,35 @@ only shows what hold repair will face. Cells exclude taps.
      - unchanged
      - unchanged
      - unchanged
+   * - ``caller-route-4``
+     - ``caller``
+     - df4f131
+     - trial, not kept (``euphonium_route_17.patch``): SLVT tree buffers, the ECO stages
+       leave clock cells; from ``caller-route-3``'s placement to GDS and views; sign-off
+       run without ``--record``
+     - +26.3 ps after the ECO stage (flow); +18.1 ps (sign-off)
+     - 0
+     - +3.7 ps after the ECO stage (flow); +3.7 ps at FF (sign-off)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 58,446
+     - 8,272 um\ :sup:`2`
+     - 56%
+   * - ``euphonium-route-17``
+     - ``euphonium``
+     - df4f131
+     - trial, not kept (``euphonium_route_17.patch``): SLVT trees, two buffers at the
+       trunk's centre, split buffers kept on their net, scan chain end fallback; with
+       ``caller-route-4``'s views, from synthesis to GDS; flat clock check only
+     - 0.0 ps at global routing (estimate); −88.6 ps routed, 0.0 ps after the ECO stages
+       (flow)
+     - 0 after the ECO stages (flow)
+     - +10.0 ps at global routing; −10.8 ps after the ECO stages (flow)
+     - none
+     - 0 (router)
+     - 38,200
+     - 5,393 um\ :sup:`2`
+     - not read
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -429,7 +458,9 @@ whose flow changes are ``euphonium_route_15.patch``, written by ``git diff`` aga
 flow of 705795f), ``euphonium_route_16.rst`` (``euphonium-route-16``, the call of
 ``make signoff`` on 2e7928c and ``stepping-5``), ``stepping_6.rst`` (the cause of the
 top's DRT-1231 stops, the change that follows from it and ``stepping-6``, from the call of
-``make signoff`` on b73139f). The routed top (``euphonium-route-16``) is shown in
+``make signoff`` on b73139f), ``euphonium_route_17.rst`` (the trials ``caller-route-4`` and
+``euphonium-route-17`` of the clock trees, with their flow changes as
+``euphonium_route_17.patch``, written by ``git diff`` against the flow of 9a13383). The routed top (``euphonium-route-16``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

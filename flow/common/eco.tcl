@@ -40,20 +40,7 @@ proc flavour {master to} {
   return $other
 }
 
-# whether a cell drives a clock net (tree buffer or clock gate)
-proc clock_driver {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# the standard cells along the worst paths to each failing endpoint, without the clock tree's: a
-# tree buffer on a launch path serves every register below it. in caller-route-4 the hold step
-# slowed seven tree buffers above one spare flop, from the root down, and the partition's latest
-# register came 18 ps later (250.7 against 232.8 ps)
+# the standard cells along the worst paths to each failing endpoint
 proc path_cells {min_max count} {
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $count -endpoint_path_count 1 \
@@ -64,7 +51,7 @@ proc path_cells {min_max count} {
         continue
       }
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && ![clock_driver $inst]} {
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
         dict set cells $inst 1
       }
     }

@@ -46,9 +46,5 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# the tree's buffers are SLVT at both levels. on caller-route-3's tree stage (slow corner,
-# estimated wires) they took the partition's registers from 247-298 ps to 217-252 ps, and on
-# euphonium-route-16's the top's from a median of 597 ps to 571 ps, so both levels fit under the
-# insertion limit with the trunk as it is
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -70,14 +70,7 @@ set step 220.0
 
 set net [trunk_run $port_net $port_x 3.0 $west_x $spine_middle $step]
 set west_net $net
-# the run east ends one buffer short of the centre, where each half gets a buffer of its own: one
-# buffer there drove both halves' 196 um and the middle channel's feed (60 fF), and on
-# euphonium-route-16's tree stage the partitions' pins came 7 to 11 ps later than with two
-set run_count [expr {max(1, int(ceil(($centre_x - $west_x) / $step)))}]
-set approach_x [expr {$west_x + ($centre_x - $west_x) * ($run_count - 1) / $run_count}]
-if {$run_count > 1} {
-  set net [trunk_run $net $west_x $spine_middle $approach_x $spine_middle $step]
-}
+set net [trunk_run $net $west_x $spine_middle $centre_x $spine_middle $step]
 set ::trunk_centre $net
 
 # H-tree: halves, quarters, then each column's pair of partitions and the root of the top's own
@@ -99,9 +92,7 @@ set half_nets {}
 set roots [dict create]
 foreach half {{0 1} {2 3}} {
   set half_x [expr {([lindex $columns [lindex $half 0]] + [lindex $columns [lindex $half 1]]) / 2.0}]
-  set side [expr {$half_x < $centre_x ? -2.0 : 2.0}]
-  set centre_net [trunk_buffer $net [expr {$centre_x + $side}] $spine_middle]
-  set half_net [trunk_run $centre_net $centre_x $spine_middle $half_x $spine_middle $step]
+  set half_net [trunk_run $net $centre_x $spine_middle $half_x $spine_middle $step]
   foreach column $half {
     set column_net [trunk_run $half_net $half_x $spine_middle [lindex $columns $column] $spine_middle $step]
     foreach iterm [dict get $pins $column] {

@@ -186,15 +186,14 @@ proc endpoint_hold {name} {
   return [sta::time_sta_ui [$path_end slack]]
 }
 # the endpoints and the cells of their worst paths are read before any swap, since a swap makes
-# the timer's paths and vertices from before it invalid. the launch clock's buffers and gates stay
-# out, as in the common stage, since each serves every register below it
+# the timer's paths and vertices from before it invalid
 set data_paths {}
 foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
   -slack_max $data_hold_target] {
   set cells {}
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
       lappend cells [$iterm getInst]
     }
   }

@@ -270,13 +270,6 @@ proc split_slow_clock_nets {bound} {
     set slow [slow_clock_nets $bound]
     foreach entry $slow {
       lassign $entry net driver loads
-      # a split buffer from an earlier round stays on the net. grouped again with the registers,
-      # it got a buffer of its own in front of it: in euphonium-route-16 up to five split buffers
-      # stood in a row before a margin's spare flops (696.9 ps, 100 ps after the partitions')
-      set loads [lmap iterm $loads {expr {[string match "clk_split_*" [[$iterm getInst] getName]] ? [continue] : $iterm}}]
-      if {[llength $loads] == 0} {
-        continue
-      }
       set groups [clock_load_groups $loads $span]
       # the group whose centre lies nearest the driver keeps the net
       lassign [$driver getLocation] driver_x driver_y

@@ -73,9 +73,6 @@ proc scan_stitch::not_last {name} {
   if {$inst eq "NULL"} {
     utl::error FLW 929 "no instance $name"
   }
-  if {[dict exists $::scan_end_permitted $name] && $::scan_end_reach < (1 << 30)} {
-    return 0
-  }
   lassign [$inst getLocation] x y
   if {abs($x - $::scan_end_x) + abs($y - $::scan_end_y) > $::scan_end_reach} {
     return 1
@@ -92,72 +89,7 @@ proc scan_stitch::not_last {name} {
   return 0
 }
 
-set ::scan_end_permitted [dict create]
-
 spares::run
-
-# a chain with no such flop ends on the flop nearest the mouth that is clocked from the port, at
-# any distance, or else on the nearest behind a clock gate. the chains are cut here as the stitch
-# cuts them: on the placement of euphonium-route-17 (partition views of caller-route-4) chain 3
-# had no end within 300 um, and the stitch stopped
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
-  }
-}
-set leaf_items {}
-dict for {leaf members} $leaves {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $members {
-    lassign [scan_stitch::location $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  lappend leaf_items [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-}
-set order {}
-foreach leaf [scan_stitch::sort_serpentine $leaf_items [expr {4 * $scan_stitch::band}]] {
-  set items {}
-  foreach inst [dict get $leaves $leaf] {
-    lappend items [list $inst {*}[scan_stitch::location $inst]]
-  }
-  lappend order {*}[scan_stitch::sort_serpentine $items $scan_stitch::band]
-}
-set chains 4
-for {set k 0} {$k < $chains} {incr k} {
-  set members [lrange $order [expr {($k * [llength $order]) / $chains}] [expr {(($k + 1) * [llength $order]) / $chains - 1}]]
-  if {[lsearch -exact [lmap inst $members {scan_stitch::not_last [$inst getName]}] 0] >= 0} {
-    continue
-  }
-  # the nearest flop clocked from the port at any distance, or else the nearest behind a clock
-  # gate, never a spare or a synchronizer stage
-  set saved $::scan_end_reach
-  set ::scan_end_reach [expr {1 << 30}]
-  set best ""
-  foreach inst $members {
-    set name [$inst getName]
-    if {[scan_stitch::not_last_by_name $name] || [string match "spare_*" $name]} {
-      continue
-    }
-    set gated [scan_stitch::not_last $name]
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $::scan_end_x) + abs($y - $::scan_end_y)}]
-    if {$best eq "" || $gated < [lindex $best 1] || ($gated == [lindex $best 1] && $distance < [lindex $best 2])} {
-      set best [list $inst $gated $distance]
-    }
-  }
-  set ::scan_end_reach $saved
-  if {$best eq ""} {
-    continue
-  }
-  lassign $best inst gated distance
-  dict set ::scan_end_permitted [$inst getName] 1
-  puts [format "post_global_place: chain %d has no end within reach, ends on %s (%s), %.1f um from the mouth" \
-    $k [$inst getName] [expr {$gated ? "behind a clock gate" : "on the port's clock"}] [expr {double($distance) / $dbu}]]
-}
-
 scan_stitch::run
 foreach k {0 1 2 3} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$k\]"] getNet]

@@ -41,7 +41,11 @@ shift checks (four chains of up to 12,069 flops at the top), flat timing (setup 
 hold +1.5 ps in both modes, no pin over its slew limit, none inside the partitions),
 both layout checks and the gating case pass. The clock tree check fails (row
 `clock_tree` of `signoff/pending`): `clk` insertion 696.9 ps against 595 ps and skew
-153.7 ps against 100 ps, `aclk` insertion 656.4 ps.
+153.7 ps against 100 ps, `aclk` insertion 656.4 ps. A later trial with SLVT clock trees
+at both levels (`runs/euphonium_route_17.rst`, flow changes in
+`runs/euphonium_route_17.patch`) reached 646.6 ps and 125.1 ps, with the partitions'
+registers at 556.7 to 598.7 ps, but its routed top missed hold on the flow's own
+extraction (−10.8 ps) and had no sign-off, so the main line keeps the flow of b73139f.
 
 **The metal stepping in the call** (stepping lane, `stepping-6`): each level's change
 took its spares (4 NOR2x1 in `caller`, 15 cells at the top), and each level routed in one
