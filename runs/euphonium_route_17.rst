@@ -5,22 +5,24 @@ A trial of the clock trees of both levels, on the flow of 9acb5c9. It was not ke
 main line's flow is that of b73139f again, and the trial's flow changes are
 ``euphonium_route_17.patch`` beside this record (``git diff`` of ``flow/`` from 9a13383 to
 9acb5c9). The RTL is frozen at df4f131.
+
 The flat clock check of ``euphonium-route-16`` with ``caller-route-3`` read the partitions'
 registers at 575.0 to 615.0 ps after the ``clk`` pin and the top's at 543.2 to 696.9 ps,
 against 595 ps of insertion and 100 ps of skew. The partition was built again from its
 tree stage (``caller-route-4``), and the top from synthesis, since the partition's views
 changed (``euphonium-route-17``). Both ran with ``make`` in the checkout on 8 pinned
-threads, the top with ``CALLER_VIEWS_FROM=as-is`` after a comment line of
-``flow/common/eco.tcl`` had changed (its content is otherwise that of the partition's
-build).
+threads. The top ran with ``CALLER_VIEWS_FROM=as-is``, because a comment line of
+``flow/common/eco.tcl`` changed after the partition's ECO stage had run, and the partition
+would otherwise have run that stage again.
 
 Causes
 ------
 
-The cause of each change was read from ``euphonium-route-16``'s routed databases with the
-flat netlist and extracted wires at the slow corner (the clock check's own setup), and
-each fix was tried on the tree stage of ``euphonium-route-16`` or ``caller-route-3`` with
-the flow's estimated wires before it went into the flow.
+The causes were read from ``euphonium-route-16``'s routed databases with the flat netlist
+and extracted wires at the slow corner (the clock check's own setup). The tree buffers,
+the centre buffers and the split were tried first on the tree stage of
+``euphonium-route-16`` or ``caller-route-3`` with the flow's estimated wires. The ECO
+change and the chain end came from the first builds of this trial.
 
 .. list-table::
    :header-rows: 1
