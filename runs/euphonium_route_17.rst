@@ -134,9 +134,14 @@ euphonium-route-17
 Global routing had no overflow, and its repair left setup at 0.0 ps on the estimate
 (``euphonium-route-16``: +10.3 ps). Detailed routing ended with no violation in 64
 minutes. The ECO stages met setup on the flow's extraction but left hold at −10.8 ps,
-at the scan input of the spare flop ``spare_154_flop1`` in the south margin, and the
-same figure came with the top's hold step as in b73139f (clock cells allowed), so that
-filter is not its cause. The common stage's hold step, which now leaves clock cells,
+and the same figure came with the top's hold step as in b73139f (clock cells allowed),
+so that filter is not its cause. Read afterwards at the fast corner on the ECO's
+database and extraction, the four worst hold paths all start at the ``scan_en`` port,
+which the flow's constraints leave free and time against the top's ``clk`` registers:
+``u_axi_slave/register_write_data[4]`` (−9.9 ps), ``address[12]`` (−9.3 ps) and
+``register_write_data[20]`` (−7.0 ps) on ``aclk``, and ``spare_154_flop1`` (−10.8 ps).
+The sign-off constraints hold ``scan_en`` constant in each mode, so sign-off may not time
+these paths at all; no sign-off ran to show it. The common stage's hold step, which now leaves clock cells,
 ended at −16.5 ps at the top, where ``euphonium-route-16`` reached +2.6 ps after both
 stages; whether slower clock cells in the common stage would have mended this path was
 not tried. No sign-off ran on the
@@ -183,11 +188,11 @@ Outcome
 -------
 
 The trial brought the insertion from 696.9 ps to 646.6 ps and the skew from 153.7 ps to
-125.1 ps, but the routed top misses hold on the flow's own extraction, and no sign-off
-ran on either routed top. The main line keeps the flow of b73139f, whose bases
+125.1 ps, but the routed top misses hold on the flow's own extraction (on paths from the
+``scan_en`` port), it still fails all three clock items, and no sign-off ran on it. The main line keeps the flow of b73139f, whose bases
 (``caller-route-3``, ``euphonium-route-16``) are signed off, and the build folder was
 brought back to them (``make euphonium`` has nothing to do at the landing commit).
-Left for the next attempt: the hold at the margin's spare flops with SLVT trees; the
-west half's later partitions (the centre buffers' routed wires); shallower trees below
-the solver's capture gates, or gates copied beside their registers; and ``aclk``'s
-routed lateness against its estimate.
+Left for the next attempt: a sign-off of the trial's top, to learn whether its hold miss
+on the ``scan_en`` paths stands there; the west half's later partitions (the centre
+buffers' routed wires); shallower trees below the solver's capture gates, or gates
+copied beside their registers; and ``aclk``'s routed lateness against its estimate.

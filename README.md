@@ -45,7 +45,8 @@ both layout checks and the gating case pass. The clock tree check fails (row
 at both levels (`runs/euphonium_route_17.rst`, flow changes in
 `runs/euphonium_route_17.patch`) reached 646.6 ps and 125.1 ps, with the partitions'
 registers at 556.7 to 598.7 ps, but its routed top missed hold on the flow's own
-extraction (−10.8 ps) and had no sign-off, so the main line keeps the flow of b73139f.
+extraction (−10.8 ps, on paths from the `scan_en` port) and had no sign-off, so the main
+line keeps the flow of b73139f.
 
 **The metal stepping in the call** (stepping lane, `stepping-6`): each level's change
 took its spares (4 NOR2x1 in `caller`, 15 cells at the top), and each level routed in one
