@@ -123,6 +123,11 @@ Subtile *s* goes to instance *s* mod 8 and uses mixture address *s* div 8.
 ``in_ready`` follows the readiness of that instance only, so a subtile for a busy
 instance holds the stream until one of its two buffers is free.
 
+The dispatcher can hold up to two words after their handshake while it waits for a
+full instance or for ``RUN``. A word's ``STATUS`` bit is set, and its subtile passed
+on, when the dispatcher reaches it, so a malformed header that waits behind a full
+instance sets its bit up to a subtile's time after its handshake.
+
 Malformed input is handled at the dispatcher:
 
 .. list-table::
@@ -130,10 +135,10 @@ Malformed input is handled at the dispatcher:
 
    * - case
      - outcome
-   * - header with a count of 0 or over 1,024, or a reserved bit set
+   * - header without ``in_last``, with a count of 0 or over 1,024, or a reserved bit set
      - the header is dropped, words are discarded up to and including the next word with ``in_last``, and ``STATUS.HDR_ERR`` is set
    * - header with ``in_last`` set
-     - the header is dropped and ``STATUS.LAST_ERR`` is set (with ``HDR_ERR`` too if its fields are malformed)
+     - the header alone is dropped, the next word is taken as a header, and ``STATUS.LAST_ERR`` is set (with ``HDR_ERR`` too if its fields are malformed)
    * - ``in_last`` on a data word before the last one
      - ``STATUS.LAST_ERR`` is set and the instance receives zero words for the missing clusters, which the stream does not supply
    * - no ``in_last`` on the last data word
@@ -177,7 +182,7 @@ answered SLVERR. Writes to read-only registers are ignored and answered OKAY.
      - ``CTRL``
      - RW
      - 0x0000_0001
-     - bit 0 ``RUN``: 0 holds off the next header after the current subtile
+     - bit 0 ``RUN``: 0 holds off the next header after the current subtile. The dispatcher can still take that header and the word after it at the port, and passes them on when ``RUN`` is 1
    * - 0x0008
      - ``ITER``
      - RW
@@ -192,17 +197,20 @@ answered SLVERR. Writes to read-only registers are ignored and answered OKAY.
      - ``BUSY``
      - RO
      - 0
-     - bit *i*: instance *i* has a subtile in progress or loaded
+     - bit *i*: instance *i* is receiving a subtile, holds one loaded or has one in progress. The bit falls at most 12 ``clk`` cycles after the instance's last call
    * - 0x0014
      - ``SUBTILES``
      - RO
      - 0
-     - well-formed headers accepted, modulo 2\ :sup:`32`
+     - well-formed headers passed to their instance, modulo 2\ :sup:`32`. A header is counted when the dispatcher passes it on, and a header with ``in_last`` is not counted
    * - 0x8000 to 0xFFFF
      - mixture window
      - RW
      -
      - instance bits 14:12, mixture address bits 11:6, row word bits 5:2
+
+Bits that the table does not name read as zero, and writes to them are ignored.
+Address bits 1:0 are ignored.
 
 ``CTRL`` and ``ITER`` are held in the ``aclk`` domain and reset by
 ``s_axi_aresetn``. ``STATUS``, ``BUSY`` and ``SUBTILES`` are held in the ``clk``
@@ -215,11 +223,15 @@ to a clear, whichever of the two ``clk`` cycles of the write it meets.
 
 Each instance samples ``ITER`` when it starts a subtile. A write to ``ITER`` while a
 subtile is in progress changes the next subtile on each instance, not the current one.
+A write to ``CTRL`` or ``ITER`` takes effect in the ``clk`` domain by the ``clk`` edge
+after ``BVALID`` rises, and a header or a subtile start that meets the write sees
+either value.
 
 Mixture window
 ~~~~~~~~~~~~~~
 
 A window access goes to the instance's sequencer, which serves it only while idle.
+A subtile is in progress from its seed read until its last call.
 An access to an instance that has a subtile in progress is answered SLVERR, and a
 write then leaves the store unchanged; a read returns zero. A window access takes
 tens of ``clk`` cycles, longer when the solver is serving other instances.
@@ -242,7 +254,7 @@ Resets
    * - event
      - outcome at the ports
    * - ``rst_n`` first sampled low at ``clk`` edge *n*
-     - the ``clk`` domain enters reset at edge *n* + 4: ``in_ready`` is low at edge *n* + 4 and later, so no stream word is taken there, and ``call_valid`` is low from the cycle after; ``AWREADY``, ``WREADY`` and ``ARREADY`` are low at every ``aclk`` edge from then on while the domain is in reset, and a window transfer already accepted ends with SLVERR
+     - the ``clk`` domain enters reset at edge *n* + 4: ``in_ready`` is low at edge *n* + 4 and later, so no stream word is taken there, and ``call_valid`` is low from the cycle after; ``AWREADY``, ``WREADY`` and ``ARREADY`` are low at every ``aclk`` edge from then on while the domain is in reset. A window transfer accepted before edge *n* + 2 and not yet answered ends with SLVERR, with read data zero, and a write so ended may or may not have been stored. One accepted at edge *n* + 2 or *n* + 3 ends so, or is served after the reset and answered OKAY
    * - ``rst_n`` first sampled high at ``clk`` edge *m*
      - the ``clk`` domain leaves reset at edge *m* + 4, at which every register takes its first value out of reset and an AXI access can be taken; ``in_ready`` is a register, so the first stream word can be taken at edge *m* + 5
    * - ``s_axi_aresetn`` first sampled low at ``aclk`` edge *n*

@@ -536,7 +536,7 @@ contents through a reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - every subtile in progress, loaded or in flight on the stream is lost, the solver and links are cleared, ``STATUS`` and the subtile counter are cleared, and a window transfer pending on the AXI side ends with SLVERR; ``ITER`` and ``CTRL`` keep their values
+     - every subtile in progress, loaded or in flight on the stream is lost, the solver and links are cleared, ``STATUS`` and the subtile counter are cleared, and ``ITER`` and ``CTRL`` keep their values. The row of a subtile lost to the reset holds its seed or the whole mixture that the subtile wrote back. A window transfer accepted before edge *n* + 2 and not yet answered ends with SLVERR, with read data zero, and a write so ended may or may not have been stored. One accepted at edge *n* + 2 or *n* + 3 ends so, or is served after the reset and answered OKAY
    * - ``s_axi_aresetn`` alone
      - the AXI slave drops any transfer in progress and ``ITER`` and ``CTRL`` return to their reset values; a window request already sent to an instance completes in the ``clk`` domain and its reply is discarded
    * - both
