@@ -189,12 +189,9 @@ euphonium: euphonium-check euphonium-final
 
 # floorplan targets on the placed designs
 
-.PHONY: caller-check-floorplan euphonium-check-floorplan
+.PHONY: caller-check-floorplan
 caller-check-floorplan: caller-place
 	$(call orfs,caller) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
-
-euphonium-check-floorplan: euphonium-place
-	$(call orfs,euphonium) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
 
 # both checks must fail on the faulty inputs in tests/cases, for every fault planted there
 placed_faults = "sdc: \[WARNING STA" "check_setup: " "macros .* overlap" "check_placement: " "not on a power net"

@@ -115,7 +115,8 @@ checks fails when it cannot run, and each was seen to fail on a faulty input in
    * - clock insertion delay, every flop and SRAM, with the 5% late derate
      - at most 595 ps
      - ``clock-tree-check``
-   * - clock skew over the hierarchy, both clocks
+   * - clock skew over the hierarchy, taken over the flops and SRAMs of both clocks
+       together, since ``clk`` and ``aclk`` meet in paths timed as synchronous
      - at most 100 ps
      - ``clock-tree-check``
    * - SLVT share of the cells
@@ -124,6 +125,14 @@ checks fails when it cannot run, and each was seen to fail on a faulty input in
    * - partition utilization (cells, taps and SRAMs over the core) and channels
      - 54% at the floorplan, at most 70% placed; channels at most 12 um
      - the same, and ``caller-check-floorplan``
+   * - the top's floorplan: pin edges (intensities west, calls east, control and scan
+       south, ``scan_in`` facing the channel between ``u_caller0`` and ``u_caller1``, the
+       other control and scan pins the one between ``u_caller1`` and ``u_caller2``), clock
+       pins at the south-west corner, partition rows and orientations, plain channels,
+       keep-outs and routing layers, on the routed top
+     - as stated
+     - ``euphonium-check-floorplan``; ``euphonium-floorplan-case`` turns a partition and
+       moves ``scan_in`` and an AXI pin out of their channels
    * - spare cells: area, reach, flops on ungated leaves and in chains
      - 2% of the level's cell area, every cell within 20 um of a group
      - the same

@@ -73,6 +73,31 @@ $(eval $(call layout_case,caller,chains,layout_chains))
 $(eval $(call layout_case,euphonium,utilization,layout_channels))
 $(eval $(call layout_case,euphonium,chains,layout_top_chains))
 
+# the top's floorplan check (scripts/check_floorplan.tcl), on the same database as the layout
+# checks: the routed top in the project's checks. its faulty case turns a partition, and moves
+# scan_in and an AXI pin out of their channels.
+euphonium_floorplan = $(call orfs,euphonium) RUN_SCRIPT=scripts/check_floorplan.tcl \
+	CHECK_FLOORPLAN_ODB=$(call layout_odb,euphonium)
+euphonium_floorplan_faults = "^FAIL  u_caller5 is R0 in the north row" \
+	"^FAIL  AXI, scan and reset pins between u_caller1 and u_caller2 s_axi_awvalid" \
+	"^FAIL  scan_in between u_caller0 and u_caller1 scan_in"
+
+.PHONY: euphonium-check-floorplan euphonium-floorplan-case
+euphonium-check-floorplan: $(call layout_needs,euphonium)
+	@$(euphonium_floorplan) RUN_LOG_NAME_STEM=check_floorplan run >/dev/null || \
+	  { grep "^FAIL\|^check_floorplan\|Error" $(call logs,euphonium)/check_floorplan.log; exit 1; }
+	@grep "^ok\|^info\|^check_floorplan" $(call logs,euphonium)/check_floorplan.log
+
+euphonium-floorplan-case: $(call layout_needs,euphonium)
+	@if $(euphonium_floorplan) RUN_LOG_NAME_STEM=case_floorplan \
+	  CHECK_FLOORPLAN_CASE=tests/cases/euphonium_misplaced_floorplan.tcl run >/dev/null; then \
+	  echo "check_floorplan passed a faulty top"; exit 1; fi
+	@for fault in $(euphonium_floorplan_faults); do \
+	  grep -q -- "$$fault" $(call logs,euphonium)/case_floorplan.log || \
+	  { grep "^FAIL\|Error" $(call logs,euphonium)/case_floorplan.log; echo "check_floorplan missed: $$fault"; exit 1; }; done
+	@grep "^FAIL\|^check_floorplan" $(call logs,euphonium)/case_floorplan.log
+	@echo "check_floorplan fails on the faulty top, as it must"
+
 .PHONY: layout-cases caller-layout-cases euphonium-layout-cases
 caller_layout_cases = layout_slvt layout_empty_core layout_spares layout_chains
 euphonium_layout_cases = layout_channels layout_top_chains

@@ -12,7 +12,8 @@ signoff-euphonium: euphonium
 # the checks that sign-off leaves to the project, on the routed levels; every one runs, and the
 # target fails after the last if any failed
 project_checks = four-state latency caller-scan-shift euphonium-scan-shift flat-timing clock-tree-check \
-	caller-check-layout euphonium-check-layout euphonium-gating-case
+	caller-check-layout euphonium-check-layout euphonium-check-floorplan euphonium-floorplan-case \
+	euphonium-gating-case
 project-checks: caller-final euphonium-final
 	@failed=""; for check in $(project_checks); do \
 	  $(MAKE) --no-print-directory $$check CALLER_LAYOUT_ODB=$(call results,caller)/6_final.odb \

@@ -1,5 +1,9 @@
 set design $::env(DESIGN_NAME)
-read_db $::env(RESULTS_DIR)/3_place.odb
+if {[info exists ::env(CHECK_FLOORPLAN_ODB)] && $::env(CHECK_FLOORPLAN_ODB) ne ""} {
+  read_db $::env(CHECK_FLOORPLAN_ODB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
 
 # a faulty case from tests/cases
 if {[info exists ::env(CHECK_FLOORPLAN_CASE)] && $::env(CHECK_FLOORPLAN_CASE) ne ""} {
@@ -249,17 +253,25 @@ if {$design eq "caller"} {
   set spine_north [[[dict get $partitions u_caller4] getBBox] yMin]
   check {$spine_south < $spine_north} [format "spine of %.2f um between the rows" [um [expr {$spine_north - $spine_south}]]]
 
-  # AXI, scan and reset pins face the channel between u_caller1 and u_caller2
-  set channel_west [um [expr {([[[dict get $partitions u_caller1] getBBox] xMin] + [[[dict get $partitions u_caller1] getBBox] xMax]) / 2}]]
-  set channel_east [um [expr {([[[dict get $partitions u_caller2] getBBox] xMin] + [[[dict get $partitions u_caller2] getBBox] xMax]) / 2}]]
-  set astray {}
-  foreach name [concat [ports rst_n] [ports s_axi_*] [ports scan_*]] {
-    if {$name eq "s_axi_aclk"} continue
-    if {[center_x $name] < $channel_west || [center_x $name] > $channel_east} {
-      lappend astray $name
-    }
+  # AXI, scan and reset pins face the channel between u_caller1 and u_caller2, except scan_in,
+  # whose only loads are u_caller0's scan pins: it faces the channel between u_caller0 and u_caller1
+  proc astray {names west east} {
+    global partitions
+    set low [um [expr {([[[dict get $partitions $west] getBBox] xMin] + [[[dict get $partitions $west] getBBox] xMax]) / 2}]]
+    set high [um [expr {([[[dict get $partitions $east] getBBox] xMin] + [[[dict get $partitions $east] getBBox] xMax]) / 2}]]
+    return [lmap name $names {
+      if {[center_x $name] >= $low && [center_x $name] <= $high} continue
+      set name
+    }]
   }
-  check {![llength $astray]} "AXI, scan and reset pins between u_caller1 and u_caller2 [lrange $astray 0 3]"
+  set control [lmap name [concat [ports rst_n] [ports s_axi_*] [ports scan_*]] {
+    if {$name in {s_axi_aclk scan_in}} continue
+    set name
+  }]
+  set wrong [astray $control u_caller1 u_caller2]
+  check {![llength $wrong]} "AXI, scan and reset pins between u_caller1 and u_caller2 [lrange $wrong 0 3]"
+  set wrong [astray [ports scan_in] u_caller0 u_caller1]
+  check {[llength [ports scan_in]] == 1 && ![llength $wrong]} "scan_in between u_caller0 and u_caller1 $wrong"
 
   # plain channels between the partitions of a row
   set intruders 0
