@@ -60,7 +60,7 @@ flat_session = libs="$$($(call flat_lib_list,$(3)))"; test -n "$$libs" || { echo
 	  FLAT_CALLER_NETLIST=$(FLAT_CALLER_NETLIST) FLAT_CALLER_SPEF=$(FLAT_CALLER_SPEF) \
 	  timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit \
 	  scripts/flat_timing/$(1).tcl >$$log 2>&1; status=$$?; \
-	grep -E "^(FIGURE|FAIL|note|info  (clk|aclk|top|u_caller|captured)|Error)" $$log; \
+	grep -E "^(FIGURE|FAIL|note|info  (clk|aclk|top|u_caller|captured|all clocks)|Error)" $$log; \
 	if [ $$status -eq 124 ]; then echo "FAIL  $(2) timed out after $(FLAT_TIMEOUT) s"; status=1; \
 	elif [ $$status -eq 0 ] && ! grep -q -E "^(flat_timing|clock_tree): .* (met|within)" $$log; then \
 	  echo "FAIL  $(2) ended without its verdict, see $$log"; status=1; \
@@ -105,6 +105,6 @@ flat-cases: $(flat_vars) $(flat_needs)
 	@echo "== clock check with 200 ps more on the clock input of u_caller5"
 	@if ( $(call flat_session,clock_tree,case_clock_delay,SLOW_LIB_FILES,func,,$(flat_func_sdc),tests/cases/flat_clock_delay.tcl) ); then \
 	  echo "the clock check passed the delayed partition"; exit 1; fi
-	@grep -q -E "^FAIL  clk skew .* to u_caller5/" $(FLAT_OUT)/logs/case_clock_delay.log || \
+	@grep -q -E "^FAIL  skew .* to u_caller5/\S+ \(clk\)" $(FLAT_OUT)/logs/case_clock_delay.log || \
 	  { echo "the clock check failed, but not on skew into u_caller5"; exit 1; }
 	@echo "the flat checks fail on their faulty cases, as they must"

@@ -54,6 +54,7 @@ foreach pin [all_registers -clock_pins] {
 stage "sinks"
 
 set reached {}
+set every {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set source [lindex [get_property $clock sources] 0]
@@ -97,7 +98,6 @@ foreach clock [all_clocks] {
   set latencies [lsort -real -index 0 $latencies]
   lassign [lindex $latencies 0] earliest earliest_pin earliest_kind
   lassign [lindex $latencies end] latest latest_pin latest_kind
-  set skew [expr {$latest - $earliest}]
 
   # spread by level
   set levels [dict create]
@@ -114,17 +114,32 @@ foreach clock [all_clocks] {
       $clock_name $level [llength $values] $low $high [expr {$high - $low}]]
   }
   puts [format "info  %s earliest %.1f ps at %s (%s)" $clock_name $earliest $earliest_pin $earliest_kind]
-  puts [format "info  %s latest %.1f ps at %s (%s)" $clock_name $latest $latest_pin $latest_kind]
+  puts [format "info  %s latest %.1f ps at %s (%s), spread %.1f ps" $clock_name $latest $latest_pin $latest_kind \
+    [expr {$latest - $earliest}]]
   puts [format "FIGURE clock_%s_sinks %d" $clock_name [llength $latencies]]
-  puts [format "FIGURE clock_%s_insertion_ps %.1f" $clock_name $latest]
-  puts [format "FIGURE clock_%s_skew_ps %.1f" $clock_name $skew]
+  foreach entry $latencies {
+    lappend every [linsert $entry 0 $clock_name]
+  }
+}
 
+# insertion and skew over the sinks of every clock, since clk and aclk meet in paths that are
+# timed as synchronous
+if {[llength $every]} {
+  set every [lsort -real -index 1 $every]
+  lassign [lindex $every 0] earliest_clock earliest earliest_pin
+  lassign [lindex $every end] latest_clock latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  puts [format "info  all clocks earliest %.1f ps at %s (%s), latest %.1f ps at %s (%s)" \
+    $earliest $earliest_pin $earliest_clock $latest $latest_pin $latest_clock]
+  puts [format "FIGURE clock_insertion_ps %.1f" $latest]
+  puts [format "FIGURE clock_skew_ps %.1f" $skew]
   if {$latest > $insertion_limit} {
-    puts [format "FAIL  %s insertion %.1f ps at %s, above %.0f ps" $clock_name $latest $latest_pin $insertion_limit]
+    puts [format "FAIL  insertion %.1f ps at %s (%s), above %.0f ps" $latest $latest_pin $latest_clock $insertion_limit]
     incr failures
   }
   if {$skew > $skew_limit} {
-    puts [format "FAIL  %s skew %.1f ps from %s to %s, above %.0f ps" $clock_name $skew $earliest_pin $latest_pin $skew_limit]
+    puts [format "FAIL  skew %.1f ps from %s (%s) to %s (%s), above %.0f ps" $skew $earliest_pin $earliest_clock \
+      $latest_pin $latest_clock $skew_limit]
     incr failures
   }
 }
