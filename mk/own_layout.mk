@@ -79,8 +79,8 @@ $(eval $(call layout_case,euphonium,chains,layout_top_chains))
 euphonium_floorplan = $(call orfs,euphonium) RUN_SCRIPT=scripts/check_floorplan.tcl \
 	CHECK_FLOORPLAN_ODB=$(call layout_odb,euphonium)
 euphonium_floorplan_faults = "^FAIL  u_caller5 is R0 in the north row" \
-	"^FAIL  AXI, scan and reset pins between u_caller1 and u_caller2 s_axi_awvalid" \
-	"^FAIL  scan_in between u_caller0 and u_caller1 scan_in"
+	"^FAIL  AXI, scan and reset pins between u_caller1 and u_caller2 s_axi_awvalid$$" \
+	"^FAIL  scan_in between u_caller0 and u_caller1 scan_in\[2\]$$"
 
 .PHONY: euphonium-check-floorplan euphonium-floorplan-case
 euphonium-check-floorplan: $(call layout_needs,euphonium)

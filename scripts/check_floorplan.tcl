@@ -265,13 +265,13 @@ if {$design eq "caller"} {
     }]
   }
   set control [lmap name [concat [ports rst_n] [ports s_axi_*] [ports scan_*]] {
-    if {$name in {s_axi_aclk scan_in}} continue
+    if {$name eq "s_axi_aclk" || [string match scan_in* $name]} continue
     set name
   }]
   set wrong [astray $control u_caller1 u_caller2]
-  check {![llength $wrong]} "AXI, scan and reset pins between u_caller1 and u_caller2 [lrange $wrong 0 3]"
-  set wrong [astray [ports scan_in] u_caller0 u_caller1]
-  check {[llength [ports scan_in]] == 1 && ![llength $wrong]} "scan_in between u_caller0 and u_caller1 $wrong"
+  check {![llength $wrong]} "AXI, scan and reset pins between u_caller1 and u_caller2 [join [lrange $wrong 0 3]]"
+  set wrong [astray [ports scan_in*] u_caller0 u_caller1]
+  check {[llength [ports scan_in*]] > 0 && ![llength $wrong]} "scan_in between u_caller0 and u_caller1 [join $wrong]"
 
   # plain channels between the partitions of a row
   set intruders 0

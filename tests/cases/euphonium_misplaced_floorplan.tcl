@@ -1,4 +1,4 @@
-# faulty on purpose: u_caller5 turned to MX in the north row, scan_in moved to the channel
+# faulty on purpose: u_caller5 turned to MX in the north row, scan_in[2] moved to the channel
 # between u_caller1 and u_caller2, and s_axi_awvalid moved to the channel beside u_caller0
 set block [ord::get_db_block]
 
@@ -19,6 +19,6 @@ proc move_pin {name x} {
 }
 
 set rst_x [[lindex [[lindex [[$block findBTerm rst_n] getBPins] 0] getBoxes] 0] xMin]
-set scan_x [[lindex [[lindex [[$block findBTerm scan_in] getBPins] 0] getBoxes] 0] xMin]
-move_pin scan_in $rst_x
+set scan_x [[lindex [[lindex [[$block findBTerm {scan_in[2]}] getBPins] 0] getBoxes] 0] xMin]
+move_pin {scan_in[2]} $rst_x
 move_pin s_axi_awvalid $scan_x
