@@ -25,8 +25,9 @@ Changes
      - 4 NOR2x1
    * - singular-fit flag
      - ``euphonium``
-     - a solver register set by a solve that keeps any component for a non-positive
-       determinant, ``STATUS[3]`` with its clear, and bit 3 of the register read data
+     - a solver register set by a solve that finds a non-positive determinant for any
+       component, kept for zero weight or not, ``STATUS[3]`` with its clear, and bit 3
+       of the register read data
      - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 inverters, 2 SDFHx1 (``stepping-3``: the
        inverters INVx1; ``stepping-4``: 3 INVx1 and 1 OAI21x1)
 
@@ -45,15 +46,21 @@ that drove ``update[k]`` is left without a load.
 Singular-fit flag
 ~~~~~~~~~~~~~~~~~
 
-A spare flop beside the solver's ``zero_weight`` register holds ``singular``. Its D is
-the AND of the reset, ``solved`` and the OR of the four ``kept_singular`` bits, taken
-from the same nets as the D of ``zero_weight``. A second spare flop beside
-``status[2]`` holds ``STATUS[3]``. It is set by the flag, held, and cleared by a write
-of one to bit 3 in the cycle in which the other bits clear, with the clear and reset
-nets taken from the gates of ``status[2]``. An event in the clear's cycle wins. Bit 3
-of the register read data becomes the OR of its old value and ``STATUS[3]`` while the
-index is 3. Both flops hold the true value, as the RTL's registers do, and their users
-take the inverted QN.
+Two spare flops beside the solver's ``zero_weight`` register hold ``determinant_seen``
+and ``singular``. ``determinant_seen`` is set in a cycle in which the D of
+``log_pending`` is high (the reset with the OR of the four lanes' ``determinant_ready``)
+and the shared subtractor's ``difference`` is not positive (its sign set or its leading
+mantissa bit clear), and is cleared by ``solved``, a set in the same cycle winning. The
+lane whose ``determinant_ready`` is high is the lane whose determinant the subtractor
+holds, and every lane's determinant is ready several cycles before ``solved``. The D of
+``singular`` is the AND of the reset, ``solved`` and ``determinant_seen``, with the
+reset and ``solved`` taken from the same nets as the D of ``zero_weight``. A third
+spare flop beside ``status[2]`` holds ``STATUS[3]``. It is set by the flag, held, and
+cleared by a write of one to bit 3 in the cycle in which the other bits clear, with the
+clear and reset nets taken from the gates of ``status[2]``. An event in the clear's
+cycle wins. Bit 3 of the register read data becomes the OR of its old value and
+``STATUS[3]`` while the index is 3. Every new flop holds the true value, as the RTL's
+registers do, and its users take the inverted QN.
 
 Rules
 -----
@@ -176,7 +183,13 @@ Simulation
    * - ``euphonium``
      - ``corner``
      - ``STATUS.SINGULAR`` set by a solve that keeps a component for a non-positive
-       determinant, held while ``ZERO_WT`` is cleared, and cleared by writing one
+       determinant, held while ``ZERO_WT`` is cleared, and cleared by writing one. Each
+       subtile run alone sets it exactly when the model finds a non-positive
+       determinant in one of its solves (``determinants.hex``)
+   * - ``euphonium``
+     - ``corner``
+     - subtile 77 with one iteration, whose component 3 is kept for zero weight with a
+       negative determinant: ``STATUS`` reads 0xC (``ZERO_WT`` and ``SINGULAR``)
    * - ``euphonium``
      - ``corner``
      - the clear against a new event: the subtile that sets the flag is run again from

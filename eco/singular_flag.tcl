@@ -24,14 +24,20 @@ set status2 [spare::instance {u_registers/status\[2\]\$.*}]
 set hold [spare::take AOI21x1 [list $status2]]
 set status_next [spare::take AOI21x1 [list $status2]]
 
-# solver: a register beside zero_weight that a solve sets for one cycle when it keeps any
-# component for a non-positive determinant. the spare flop has only QN, so the flag's users
-# take it inverted.
+# solver: determinant_seen is set when a lane's determinant is ready and the shared
+# subtractor's difference is not positive (sign set or leading mantissa bit clear), and cleared
+# by solved; singular is solved with determinant_seen. log_pending's D is the reset with the OR
+# of the lanes' determinant_ready. the spare flops have only QN, so their users take them
+# inverted.
 set zero_weight [spare::instance {u_solver/zero_weight\$.*}]
 set zero_gate [spare::driver [spare::pin_net $zero_weight D]]
+set log_pending [spare::instance {u_solver/log_pending\$.*}]
+set sign [spare::instance {u_solver/u_subtract/difference\[34\]\$.*}]
+set leading [spare::instance {u_solver/u_subtract/difference\[23\]\$.*}]
 
 # the zero-weight register's D gate is the AND of the reset, solved and the OR of
-# kept_zero_weight, so the two inputs that do not read kept_zero_weight give reset and solved
+# kept_zero_weight, so the two inputs that do not read kept_zero_weight give reset and solved.
+# the reset is the one that log_pending's D gate reads as well.
 set solve_terms {}
 foreach net [spare::input_nets $zero_gate] {
   if {![spare::reads $net {u_solver/kept_zero_weight*} 2]} {
@@ -41,30 +47,55 @@ foreach net [spare::input_nets $zero_gate] {
 if {[llength $solve_terms] != 2} {
   utl::error ECO 20 "[$zero_gate getName] has [llength $solve_terms] inputs besides kept_zero_weight, not reset and solved"
 }
-set kept {}
-for {set k 0} {$k < 4} {incr k} {
-  lappend kept [spare::copy_near [spare::net "u_solver/kept_singular\\\[$k\\\]"] $zero_weight]
+set ready_gate [spare::driver [spare::pin_net $log_pending D]]
+set solve_reset {}
+set solved {}
+foreach net $solve_terms {
+  if {[spare::root $net] in [lmap input [spare::input_nets $ready_gate] {spare::root $input}]} {
+    lappend solve_reset $net
+  } else {
+    lappend solved $net
+  }
+}
+if {[llength $solve_reset] != 1 || [llength $solved] != 1} {
+  utl::error ECO 24 "of [$zero_gate getName]'s reset and solved, [llength $solve_reset] share a source with [$ready_gate getName]"
 }
 
-set low [spare::take NOR2x1 [list $zero_weight]]
-spare::drive $low A [lindex $kept 0]
-spare::drive $low B [lindex $kept 1]
-spare::output $low Y [spare::new_net u_solver/no_singular_low]
+# log_pending lies 57 um from the subtractor's output and 86 um from zero_weight on the
+# placement of euphonium-route-16, so the set and the new register stand beside log_pending,
+# whose D arrives last, and the flop outputs travel
+set sign_true [inverter [list $sign] [spare::pin_net $sign QN] [spare::new_net u_solver/difference_negative]]
 
-set high [spare::take NOR2x1 [list $zero_weight]]
-spare::drive $high A [lindex $kept 2]
-spare::drive $high B [lindex $kept 3]
-spare::output $high Y [spare::new_net u_solver/no_singular_high]
+set found [spare::take OAI21x1 [list $log_pending]]
+spare::drive $found A1 [spare::pin_net $sign_true Y]
+spare::drive $found A2 [spare::pin_net $leading QN]
+spare::drive $found B [spare::pin_net $log_pending D]
+spare::output $found Y [spare::new_net u_solver/determinant_found_n]
+
+set solved_n [inverter [list $zero_weight] $solved [spare::new_net u_solver/solved_n]]
+
+set clear [spare::take NAND2x1 [list $zero_weight]]
+spare::drive $clear A $solve_reset
+spare::drive $clear B [spare::pin_net $solved_n Y]
+spare::output $clear Y [spare::new_net u_solver/determinant_clear]
+
+set seen [spare::take SDFHx1 [list $log_pending]]
+set seen_n [spare::pin_net $seen QN]
+set seen_next [spare::take OAI21x1 [list $log_pending]]
+spare::drive $seen_next A1 $seen_n
+spare::drive $seen_next A2 [spare::pin_net $clear Y]
+spare::drive $seen_next B [spare::pin_net $found Y]
+spare::output $seen_next Y [spare::new_net u_solver/determinant_seen_next]
+spare::drive $seen D [spare::pin_net $seen_next Y]
 
 set idle [spare::take NAND2x1 [list $zero_weight]]
-spare::drive $idle A [lindex $solve_terms 0]
-spare::drive $idle B [lindex $solve_terms 1]
+spare::drive $idle A $solve_reset
+spare::drive $idle B $solved
 spare::output $idle Y [spare::new_net u_solver/solve_idle]
 
-set next [spare::take AOI21x1 [list $zero_weight]]
-spare::drive $next A1 [spare::pin_net $low Y]
-spare::drive $next A2 [spare::pin_net $high Y]
-spare::drive $next B [spare::pin_net $idle Y]
+set next [spare::take NOR2x1 [list $zero_weight]]
+spare::drive $next A [spare::pin_net $idle Y]
+spare::drive $next B $seen_n
 spare::output $next Y [spare::new_net u_solver/singular_next]
 
 set singular [spare::take SDFHx1 [list $zero_weight]]

@@ -60,6 +60,22 @@ namespace eval spare {
     utl::error ECO 6 "[$net getName] has no driving cell"
   }
 
+  # the net that a chain of buffers copies, or the net itself
+  proc root {net} {
+    while 1 {
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [kind [$iterm getInst]]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq ""} {
+        return $net
+      }
+      set net [pin_net $buffer A]
+    }
+  }
+
   proc input_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
