@@ -22,6 +22,9 @@ derate. The flat figures come from the project's clock tree check in the functio
 mode, with a ``BUFx4_ASAP7_75t_R`` driving each pin, which with the pin's wire brings
 the first loads to 47.6 ps (``clk``) and 66.4 ps (``s_axi_aclk``) after the pin. The
 tree stage's figure is taken with the flow's constraints, which drive no clock pin.
+The stepping (``stepping-6``) keeps the base's clock tree, cells and places, as its
+sign-off's frozen check holds them to ``euphonium-route-16``, and the flat check has
+not run on it separately.
 
 .. list-table::
    :header-rows: 1
@@ -32,24 +35,24 @@ tree stage's figure is taken with the flow's constraints, which drive no clock p
      - run
    * - ``clk``
      - 4,783 in the top
-     - 549.8 to 707.4 ps, routed
-     - ``euphonium-route-11``, flat over both levels
+     - 543.2 to 696.9 ps, routed
+     - ``euphonium-route-16``, flat over both levels
    * - ``clk``
      - 43,440 in the eight partitions, SRAMs included
-     - 580.9 to 618.5 ps, routed
-     - ``euphonium-route-11``, flat over both levels
+     - 575.0 to 615.0 ps, routed
+     - ``euphonium-route-16``, flat over both levels
    * - ``clk``
      - the eight partitions' clock pins
-     - 353.8 ps, on the flow's estimates at the tree stage
-     - ``euphonium-route-10``, whose tree ``euphonium-route-11`` keeps
+     - 353.0 to 354.4 ps, on the flow's estimates at the tree stage
+     - ``euphonium-route-16``
    * - ``clk``
      - all of the above
-     - 157.6 ps skew
-     - ``euphonium-route-11``, flat over both levels
+     - 153.7 ps skew
+     - ``euphonium-route-16``, flat over both levels
    * - ``s_axi_aclk``
      - 101 in the top
-     - 545.4 to 585.0 ps, routed, 39.5 ps skew
-     - ``euphonium-route-11``, flat over both levels
+     - 583.5 to 656.4 ps, routed, 72.9 ps skew
+     - ``euphonium-route-16``, flat over both levels
 
 Inside the partition the registers see ``clk`` at a mean of 253.3 ps after its clock
 pin at the slow corner (235.1 to 269.1 ps), 190.0 ps at the typical corner and
@@ -60,7 +63,7 @@ Port budgets
 
 Every input and output is timed against the mean clock arrival at the top's
 registers, and sign-off holds the registers on port paths close to that mean (port
-skew, which run ``euphonium-route-11`` meets). The chip's clock tree must therefore
+skew, which run ``euphonium-route-16`` meets in its sign-off). The chip's clock tree must therefore
 deliver the neighbours' clocks balanced to the insertion delay that the block's timing
 view publishes. The budget is the delay outside the block. Every minimum delay is 0,
 every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF.

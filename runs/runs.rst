@@ -460,7 +460,9 @@ flow of 705795f), ``euphonium_route_16.rst`` (``euphonium-route-16``, the call o
 top's DRT-1231 stops, the change that follows from it and ``stepping-6``, from the call of
 ``make signoff`` on b73139f), ``euphonium_route_17.rst`` (the trials ``caller-route-4`` and
 ``euphonium-route-17`` of the clock trees, with their flow changes as
-``euphonium_route_17.patch``, written by ``git diff`` against the flow of 9a13383). The routed top (``euphonium-route-16``) is shown in
+``euphonium_route_17.patch``, written by ``git diff`` against the flow of 9a13383),
+``singular_flag.rst`` (the singular-fit flag from every determinant, its checks before
+layout, and the bases rebuilt from an empty build folder). The routed top (``euphonium-route-16``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

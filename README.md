@@ -15,6 +15,47 @@ in two rows with their pin edges toward the spine, the spine's cells between the
 (the solver, the link hub, the dispatcher, the AXI slave and the registers), the plain
 channels, the port wires up the middle channel, and the narrow west and south margins.
 
+## After release 1.1
+
+The project's build folder did not survive a change of machine, so every result of
+this section was made again by `make` from the committed files. The partition
+rebuilt to the figures of `caller-route-3` (54,437 cells synthesized, 58,755 cells and
+8,294.8 um2 after routing, its ECO step reading setup +16.9 ps and hold +1.5 ps and
+changing nothing). The top repeated `euphonium-route-16` through its tree stage
+(28,604 cells synthesized, the partitions' clock pins at 353.0 to 354.4 ps and the
+top's registers at 581.4 to 720.4 ps after the splits, on the flow's estimates, as
+recorded). Its detailed routing had not ended when this revision was written, so no
+level was signed off again, and the table below still gives the call on b73139f
+(run record `runs/singular_flag.rst`).
+
+**STATUS.SINGULAR.** The requirements set the singular-fit flag when the solver finds
+a non-positive covariance determinant for any instance, and the solver computes the
+determinant of every component, also of one that it keeps for zero weight. The
+stepping of release 1.1 (`stepping-6`, made by `eco/singular_flag.patch` and
+`eco/singular_flag.tcl` as they stand at b73139f) set the flag only for a component
+kept for a non-positive determinant, so a zero-weight component with a negative
+determinant left it clear: subtile 77 of the bench's `corner` run reads `STATUS` 0x4
+on that RTL where 0xC is due. The patch, the model, the bench and the ECO script now
+take the flag from the determinant test of every component (`doc/metal_stepping.rst`).
+On the patched RTL the benches of both levels pass, and so do the top's mutants and
+coverage. The patch needs 19 spare gates against the limit of 30, every kind is within
+reach on the rebuilt placed top (`make eco`), and the ECO script takes its 19 spares
+there. The stepping has not been laid out, signed off or XORed with the change, so
+`stepping-6` stays the last signed-off stepping, with the narrower flag.
+
+**Project checks.** The top's floorplan check (`make euphonium-check-floorplan`) now
+runs among the project checks of `make signoff`, on the routed top, with a faulty case
+(`make euphonium-floorplan-case`). Its rule for `scan_in[0]` to `scan_in[3]` follows the
+pin plan, which puts them at the channel between `u_caller0` and `u_caller1`, beside
+their only loads. On the rebuilt placed top the check passes and the case fails on its
+three planted faults. It has not run on a routed top. The clock tree check now takes
+insertion and skew over the register and SRAM sinks of both clocks together, because
+`clk` and `aclk` meet in paths that are timed as synchronous. Its figures in the row
+`clock_tree` of `signoff/pending` are still those of the call on b73139f, since the
+check has not run on the routed levels again. Over both clocks they do not change,
+because `aclk`'s sinks (583.5 to 656.4 ps) lie within the range of `clk`'s (543.2 to
+696.9 ps).
+
 ## The call of `make signoff` on b73139f
 
 One call of `make signoff` ran in a fresh clone of b73139f beside the checkout, with
@@ -149,7 +190,7 @@ metal and via layers alone; its runs are named in each cell.
 | static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-16`) | `caller` 0.30%; top 1.36% at worst (`stepping-6`) |
 | power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.9 mW in all, the eight partitions included (`euphonium-route-16`) | `caller` 51.8 mW; top 425.9 mW in all (`stepping-6`) |
 | spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.10% of cell area, worst cell 15.1 um (`euphonium-route-16`) | 4 of each partition's spare cells take logic and 15 of the top's (`stepping-6`); the others stay on their ties |
-| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-6`); singular-fit flag 15 spare cells (AOI21x1 4, INVx1 3, NAND2x1 2, NOR2x1 3, OAI21x1 1 as an inverter, SDFHx1 2), equivalent, XOR empty (`stepping-6`) |
+| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-6`); singular-fit flag 15 spare cells (AOI21x1 4, INVx1 3, NAND2x1 2, NOR2x1 3, OAI21x1 1 as an inverter, SDFHx1 2), equivalent, XOR empty (`stepping-6`, whose flag misses zero-weight components); the flag from every determinant needs 19 spare gates (`make eco`) and has no stepping layout yet |
 | accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics (`caller-route-3`, `make enable-slack`) | 316.8 to 334.1 ps at SS on the stepping's sign-off parasitics (`stepping-6`, `make stepping-enable-slack`) |
 | channels between partitions | at most 12 um | 10.8 um (`euphonium-route-16`) | unchanged |
 | mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | pass at both levels in the call; release 1.0's run of the same RTL and benches gave `caller` 100%, 100%, top 30 of 30, 17 of 20, lines 99.8%, branches 98.9% | the stepping benches: `corner` and `status_clear` on the patched RTL and the final netlists |
