@@ -66,7 +66,8 @@ gate stand beside ``log_pending``, whose D (the reset with the OR of the lanes'
 
 Not run: the stepping of the top with this change, its sign-off, the layer XOR and
 the spare count on a stepping layout. The routed top was not ready in this session
-(below).
+(below). The patched RTL was also synthesized for the equivalence check
+(``make stepping-synth-euphonium``), which has not run.
 
 Rebuilt bases
 -------------
@@ -100,6 +101,21 @@ partition's detailed routing took 76 minutes on 8 threads, beside a CI trial, ag
    * - top registers after the splits, tree stage
      - 581.4 to 720.4 ps
      - 581.4 to 720.4 ps
+
+The partition's stepping then ran on the rebuilt partition (``make stepping-caller``
+on 4 threads, ``make stepping-signoff-caller`` with 4 jobs, ``make
+stepping-enable-slack``). It took its 4 NOR2x1 spares, destroyed the wires of the 33
+nets at risk and routed in one attempt. Its sign-off ends SIGNOFF PASS with 28 checks,
+and every figure that it recorded (setup +12.16 ps, hold +1.14 ps, 54,505 cells
+synthesized, 319,263 um of wire, 51.82 mW) equals the row of ``stepping-6`` in
+``signoff.csv``. The enables keep 316.8 to 334.1 ps of setup slack, as in
+``stepping-6``.
+
+The top's detailed routing started at 13:47 on 8 threads and had passed three
+iterations by 15:23 (14,506, 2,168 and 1,328 violations), much slower than the 51
+minutes recorded for ``euphonium-route-16`` on another machine. This revision was
+written before it ended, so there is no routed top yet. The top's stepping, its
+sign-off and both layer XORs did not run.
 
 Project checks
 --------------

@@ -24,9 +24,11 @@ rebuilt to the figures of `caller-route-3` (54,437 cells synthesized, 58,755 cel
 changing nothing). The top repeated `euphonium-route-16` through its tree stage
 (28,604 cells synthesized, the partitions' clock pins at 353.0 to 354.4 ps and the
 top's registers at 581.4 to 720.4 ps after the splits, on the flow's estimates, as
-recorded). Its detailed routing had not ended when this revision was written, so no
-level was signed off again, and the table below still gives the call on b73139f
-(run record `runs/singular_flag.rst`).
+recorded). Its detailed routing had not ended when this revision was written, so the
+top was not signed off again, and the table below still gives the call on b73139f
+(run record `runs/singular_flag.rst`). The partition's stepping on the rebuilt
+partition signs off (`make stepping-signoff-caller`: SIGNOFF PASS, 28 checks) with
+every figure of `stepping-6`.
 
 **STATUS.SINGULAR.** The requirements set the singular-fit flag when the solver finds
 a non-positive covariance determinant for any instance, and the solver computes the
