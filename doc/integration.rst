@@ -20,9 +20,8 @@ routed base meets neither. The chip's clock plan must take the insertion that th
 present in the table below. Every figure is taken at the slow corner with the 5% late
 derate. The flat figures come from the project's clock tree check in the functional
 mode, with a ``BUFx4_ASAP7_75t_R`` driving each pin, which with the pin's wire brings
-the first loads to 47.6 ps (``clk``) and 66.4 ps (``s_axi_aclk``) after the pin in
-``euphonium-route-11``. That figure has not been read for ``euphonium-route-16``. The
-tree stage's figure is taken with the flow's constraints, which drive no clock pin.
+the first loads to 47.6 ps (``clk``) and 68.3 ps (``s_axi_aclk``) after the pin in
+``euphonium-route-16``. The tree stage's figure is taken with the flow's constraints, which drive no clock pin.
 The stepping (``stepping-6``) keeps the base's clock tree, cells and places, as its
 sign-off's frozen check holds them to ``euphonium-route-16``, and the flat check has
 not run on it separately.
