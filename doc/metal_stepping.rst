@@ -46,15 +46,20 @@ that drove ``update[k]`` is left without a load.
 Singular-fit flag
 ~~~~~~~~~~~~~~~~~
 
-Two spare flops beside the solver's ``zero_weight`` register hold ``determinant_seen``
-and ``singular``. ``determinant_seen`` is set in a cycle in which the D of
-``log_pending`` is high (the reset with the OR of the four lanes' ``determinant_ready``)
-and the shared subtractor's ``difference`` is not positive (its sign set or its leading
-mantissa bit clear), and is cleared by ``solved``, a set in the same cycle winning. The
-lane whose ``determinant_ready`` is high is the lane whose determinant the subtractor
-holds, and every lane's determinant is ready several cycles before ``solved``. The D of
-``singular`` is the AND of the reset, ``solved`` and ``determinant_seen``, with the
-reset and ``solved`` taken from the same nets as the D of ``zero_weight``. A third
+A spare flop beside the solver's ``log_pending`` register holds ``determinant_seen``.
+It is set in a cycle in which the D of ``log_pending`` is high (the reset with the OR
+of the four lanes' ``determinant_ready``) and the shared subtractor's ``difference`` is
+not positive (its sign set or its leading mantissa bit clear), and is cleared by
+``solved`` or the reset, a set in the same cycle winning. The lane whose
+``determinant_ready`` is high is the lane whose determinant the subtractor holds, and
+every lane's determinant is ready several cycles before ``solved``. On the placement of
+``euphonium-route-16``, ``log_pending`` lies 57 um from the subtractor's output flops
+and 86 um from ``zero_weight``, so the gates that read its D stand beside it and the
+flop outputs travel. A spare flop beside ``zero_weight`` holds ``singular``, whose D is
+the AND of the reset, ``solved`` and ``determinant_seen``. The reset and ``solved`` are
+the two inputs of ``zero_weight``'s D gate that do not read ``kept_zero_weight``; the
+reset is the one whose source, behind its buffers, also feeds ``log_pending``'s D
+gate. A third
 spare flop beside ``status[2]`` holds ``STATUS[3]``. It is set by the flag, held, and
 cleared by a write of one to bit 3 in the cycle in which the other bits clear, with the
 clear and reset nets taken from the gates of ``status[2]``. An event in the clear's
