@@ -63,12 +63,19 @@ if {[llength $solve_reset] != 1 || [llength $solved] != 1} {
 
 # log_pending lies 57 um from the subtractor's output and 86 um from zero_weight on the
 # placement of euphonium-route-16, so the set and the new register stand beside log_pending,
-# whose D arrives last, and the flop outputs travel
-set sign_true [inverter [list $sign] [spare::pin_net $sign QN] [spare::new_net u_solver/difference_negative]]
+# whose D arrives last, and the flop outputs travel. the test of the difference is made beside
+# the subtractor, so that the QN nets of its flops, which also feed the lanes' multipliers on
+# paths with little setup margin, gain only short wires; its result travels to log_pending.
+# non-positive = sign | ~leading = NAND(~sign, leading), and ~sign is the sign flop's QN.
+set leading_true [inverter [list $leading] [spare::pin_net $leading QN] [spare::new_net u_solver/difference_leading]]
 
-set found [spare::take OAI21x1 [list $log_pending]]
-spare::drive $found A1 [spare::pin_net $sign_true Y]
-spare::drive $found A2 [spare::pin_net $leading QN]
+set nonpositive [spare::take NAND2x1 [list $sign $leading]]
+spare::drive $nonpositive A [spare::pin_net $sign QN]
+spare::drive $nonpositive B [spare::pin_net $leading_true Y]
+spare::output $nonpositive Y [spare::new_net u_solver/difference_nonpositive]
+
+set found [spare::take NAND2x1 [list $log_pending]]
+spare::drive $found A [spare::pin_net $nonpositive Y]
 spare::drive $found B [spare::pin_net $log_pending D]
 spare::output $found Y [spare::new_net u_solver/determinant_found_n]
 
