@@ -437,6 +437,35 @@ only shows what hold repair will face. Cells exclude taps.
      - 38,200
      - 5,393 um\ :sup:`2`
      - not read
+   * - ``stepping-7``
+     - ``euphonium``
+     - df4f131 with both changes, the singular-fit flag from every determinant
+     - ECO on the rebuilt ``euphonium-route-16`` (``make stepping-euphonium``, 8 threads):
+       19 spares; the set gate beside ``log_pending`` reads the subtractor's leading-bit
+       QN 70 um away; routed in one attempt; sign-off stopped after its slack check
+     - −97.8 ps (sign-off, SS), from ``difference[23]`` into lane 1's multiplier
+     - 1,288 ps over 32 endpoints (sign-off)
+     - met (sign-off, FF)
+     - not read
+     - 0 (router)
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``stepping-8``
+     - both
+     - df4f131 with both changes, the singular-fit flag from every determinant
+     - ECO on ``caller-route-3`` and the rebuilt ``euphonium-route-16``: the partition's
+       change as in ``stepping-6``; at the top 20 spares, the difference tested beside
+       the subtractor; each level routed in one attempt
+     - ``caller`` +12.2 ps, top +1.1 ps (sign-off, SS)
+     - 0 (both)
+     - ``caller`` +1.1 ps, top +3.0 ps (sign-off, FF)
+     - not read
+     - 0 (router, both); sign-off drc and lvs pass at both levels (the top on 522 of
+       2,607 windows); layer XOR empty at both levels
+     - unchanged
+     - unchanged
+     - unchanged
 
 Records of the runs are in ``caller_place_1.rst``, ``caller_place_2.rst``,
 ``euphonium_place_1.rst``, ``caller_route_1.rst``, ``euphonium_cts_1.rst``,
@@ -461,8 +490,8 @@ top's DRT-1231 stops, the change that follows from it and ``stepping-6``, from t
 ``make signoff`` on b73139f), ``euphonium_route_17.rst`` (the trials ``caller-route-4`` and
 ``euphonium-route-17`` of the clock trees, with their flow changes as
 ``euphonium_route_17.patch``, written by ``git diff`` against the flow of 9a13383),
-``singular_flag.rst`` (the singular-fit flag from every determinant, its checks before
-layout, and the bases rebuilt from an empty build folder). The routed top (``euphonium-route-16``) is shown in
+``singular_flag.rst`` (the singular-fit flag from every determinant, its checks, the
+bases rebuilt from an empty build folder, ``stepping-7`` and ``stepping-8``). The routed top (``euphonium-route-16``) is shown in
 ``euphonium_route.png``. The placed partition is shown in ``caller_place.png`` and the
 routed one (``caller-route-2``) in ``caller_route.png``. ``signoff.csv`` holds the main
 figures of the last sign-off run of each level, as ``signoff run --record`` writes them.

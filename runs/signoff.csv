@@ -42,10 +42,10 @@ euphonium_stepping,core_area_um2,255165
 euphonium_stepping,die_area_um2,257559
 euphonium_stepping,excepted_endpoints,0
 euphonium_stepping,exceptions,2
-euphonium_stepping,hold_slack_ns,0.003021
+euphonium_stepping,hold_slack_ns,0.002957
 euphonium_stepping,period_ns,1
-euphonium_stepping,power_mw,425.868
-euphonium_stepping,setup_slack_ns,0.001165
-euphonium_stepping,synth_cells,28637
-euphonium_stepping,timed_endpoints,21022
-euphonium_stepping,wire_length_um,553327
+euphonium_stepping,power_mw,425.869
+euphonium_stepping,setup_slack_ns,0.00106
+euphonium_stepping,synth_cells,28632
+euphonium_stepping,timed_endpoints,21024
+euphonium_stepping,wire_length_um,553359
