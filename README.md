@@ -18,17 +18,19 @@ channels, the port wires up the middle channel, and the narrow west and south ma
 ## After release 1.1
 
 The project's build folder did not survive a change of machine, so every result of
-this section was made again by `make` from the committed files. The partition
-rebuilt to the figures of `caller-route-3` (54,437 cells synthesized, 58,755 cells and
-8,294.8 um2 after routing, its ECO step reading setup +16.9 ps and hold +1.5 ps and
-changing nothing). The top repeated `euphonium-route-16` through its tree stage
-(28,604 cells synthesized, the partitions' clock pins at 353.0 to 354.4 ps and the
-top's registers at 581.4 to 720.4 ps after the splits, on the flow's estimates, as
-recorded). Its detailed routing had not ended when this revision was written, so the
-top was not signed off again, and the table below still gives the call on b73139f
-(run record `runs/singular_flag.rst`). The partition's stepping on the rebuilt
-partition signs off (`make stepping-signoff-caller`: SIGNOFF PASS, 28 checks) with
-every figure of `stepping-6`.
+this section was made again by `make` from the committed files (run record
+`runs/singular_flag.rst`). No call of `make signoff` ran on this revision; its steps
+ran as their own targets (`signoff-caller`, `signoff-euphonium`, `project-checks`,
+`stepping-euphonium`, `stepping-signoff-euphonium`, `stepping-xor-caller`,
+`stepping-xor-euphonium`). Both bases
+rebuilt to their records: the partition to the figures of `caller-route-3` (54,437
+cells synthesized, 58,755 cells and 8,294.8 um2 routed) and the top to those of
+`euphonium-route-16` (28,604 cells synthesized, 38,482 cells and 5,405.8 um2 routed,
+the ECO stages at setup +1.3 ps and hold +2.6 ps). Signed off again, `caller` ends
+SIGNOFF PASS (28 checks) and `euphonium` SIGNOFF PASS (29 checks, setup +1.3 ps at SS,
+hold +2.0 ps at FF), each with every figure of its row in `runs/signoff.csv`. The
+partition's stepping on the rebuilt partition signs off (`make stepping-signoff-caller`:
+SIGNOFF PASS, 28 checks) with every figure of `stepping-6`, and its layer XOR is empty.
 
 **STATUS.SINGULAR.** The requirements set the singular-fit flag when the solver finds
 a non-positive covariance determinant for any instance, and the solver computes the
@@ -40,23 +42,30 @@ determinant left it clear: subtile 77 of the bench's `corner` run reads `STATUS`
 on that RTL where 0xC is due. The patch, the model, the bench and the ECO script now
 take the flag from the determinant test of every component (`doc/metal_stepping.rst`).
 On the patched RTL the benches of both levels pass, and so do the top's mutants and
-coverage. The patch needs 19 spare gates against the limit of 30, every kind is within
-reach on the rebuilt placed top (`make eco`), and the ECO script takes its 19 spares
-there. The stepping has not been laid out, signed off or XORed with the change, so
-`stepping-6` stays the last signed-off stepping, with the narrower flag.
+coverage. The patch needs 19 spare gates against the limit of 30 (`make eco`). The
+top's stepping with the change is `stepping-8`: it takes 20 spares, routes in one
+attempt to no violation, and its sign-off ends SIGNOFF PASS (29 checks: setup +1.1 ps at SS, hold +3.0 ps at FF,
+equivalence to the patched RTL, frozen, goals with no cell added, removed, resized or
+moved and 312 nets rerouted, drc on 522 windows, lvs, IR 1.36% at worst, 425.9 mW, the
+patched benches with 21,219 cycles a subtile). Its layer XOR finds no difference on any
+of its 17 front-end and middle-of-line layers. A
+first layout, `stepping-7`, wired the subtractor's leading-bit QN about 70 um to the
+set gate and missed setup at SS by 97.8 ps into lane 1's multiplier; the test of the
+difference now stands beside the subtractor.
 
-**Project checks.** The top's floorplan check (`make euphonium-check-floorplan`) now
-runs among the project checks of `make signoff`, on the routed top, with a faulty case
-(`make euphonium-floorplan-case`). Its rule for `scan_in[0]` to `scan_in[3]` follows the
-pin plan, which puts them at the channel between `u_caller0` and `u_caller1`, beside
-their only loads. On the rebuilt placed top the check passes and the case fails on its
-three planted faults. It has not run on a routed top. The clock tree check now takes
-insertion and skew over the register and SRAM sinks of both clocks together, because
-`clk` and `aclk` meet in paths that are timed as synchronous. Its figures in the row
-`clock_tree` of `signoff/pending` are still those of the call on b73139f, since the
-check has not run on the routed levels again. Over both clocks they do not change,
-because `aclk`'s sinks (583.5 to 656.4 ps) lie within the range of `clk`'s (543.2 to
-696.9 ps).
+**Project checks.** `make project-checks` ran on the routed levels and failed on the
+clock tree check alone. The top's floorplan check now runs among them, with a faulty
+case (`make euphonium-floorplan-case`); its rule for `scan_in[0]` to `scan_in[3]`
+follows the pin plan, which puts them at the channel between `u_caller0` and
+`u_caller1`, beside their only loads. On the routed top the check passes and the case
+fails on its planted faults. The clock tree check takes insertion and skew over the
+register and SRAM sinks of both clocks together, because `clk` and `aclk` meet in
+paths that are timed as synchronous: 696.9 ps and 153.7 ps, the figures that `clk`
+gave alone, since `aclk`'s sinks (583.5 to 656.4 ps) lie within the range of `clk`'s
+(543.2 to 696.9 ps); row `clock_tree` of `signoff/pending`. The other checks pass
+with the figures of the call on b73139f. Flat timing and the clock check also ran on
+the stepping of both levels: setup +1.1 ps and hold +1.1 ps in both modes, no pin over
+its slew limit; the clock check fails there as well, at 697.1 ps and 153.8 ps.
 
 ## The call of `make signoff` on b73139f
 
@@ -168,35 +177,37 @@ routing stopped with DRT-1231 (the cause and the change that mends it are above)
 
 ## Targets and results
 
-Each figure names its run. Both columns come from the call of `make signoff` on
-b73139f (`caller-route-3`, `euphonium-route-16`, `stepping-6`) unless a figure names
-another run. The
+Each figure names its run. The base column and the partition's stepping come from the
+call of `make signoff` on b73139f (`caller-route-3`, `euphonium-route-16`,
+`stepping-6`), whose figures the rebuilt bases and the partition's stepping repeat in
+their own sign-off runs of this revision (section "After release 1.1"); the top's
+stepping is `stepping-8`, from its own sign-off run, unless a figure names another run. The
 stepping adds the accumulation floor in `caller` and the singular-fit flag at the top by
 metal and via layers alone; its runs are named in each cell.
 
 | target | limit | base | stepping |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`); top +1.3 ps setup at SS, +2.0 ps hold at FF (`euphonium-route-16`) | `caller` +12.2 ps setup, +1.1 ps hold at FF; top +1.2 ps setup at SS, +3.0 ps hold at FF (`stepping-6`) |
-| flat timing over both levels | met at SS and FF in both modes; no pin over its library's slew limit | setup +1.3 ps, hold +1.5 ps in both modes, +24.4 ps setup and +18.9 ps hold across the partitions' boundary; no pin over its slew limit, none inside the partitions (`euphonium-route-16` with `caller-route-3`) | not run on the stepping |
-| subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-16`) | 21,219 cycles (sign-off of `stepping-6`, on the patched benches) |
+| core clock, setup at SS with 5% OCV, and hold | 1.0 GHz; hold met at every corner | `caller` +11.1 ps setup, +1.5 ps hold at FF (`caller-route-3`); top +1.3 ps setup at SS, +2.0 ps hold at FF (`euphonium-route-16`) | `caller` +12.2 ps setup, +1.1 ps hold at FF (`stepping-6`); top +1.1 ps setup at SS, +3.0 ps hold at FF (`stepping-8`) |
+| flat timing over both levels | met at SS and FF in both modes; no pin over its library's slew limit | setup +1.3 ps, hold +1.5 ps in both modes, +24.4 ps setup and +18.9 ps hold across the partitions' boundary; no pin over its slew limit, none inside the partitions (`euphonium-route-16` with `caller-route-3`) | setup +1.1 ps, hold +1.1 ps in both modes, +23.9 ps and +18.8 ps across the boundary; no pin over its slew limit (`stepping-8`, both levels) |
+| subtile throughput | at most 21,500 cycles | 21,219 cycles (top bench `workload`, sign-off of `euphonium-route-16`) | 21,219 cycles (sign-off of `stepping-8`, on the patched benches) |
 | call latency | fixed, at most 24 cycles | 22 cycles on every call (`make latency`) | not run on the stepping |
 | partition utilization | 54% at the floorplan | 52.5% at the floorplan, 56.3% routed (`caller-route-3`) | unchanged: no instance moves |
 | SLVT share | at most 25% of cells | 258 cells, 0.4% of `caller`'s (`caller-route-3`); 511 cells, 1.3% of the top's (`euphonium-route-16`) | unchanged |
 | cells, `caller` | 26,000 planned, corrected to 54,437 at trial synthesis | 54,437 synthesized (48,839 without buffers and ties, against a sign-off bar of 78,000), 58,755 routed (`caller-route-3`) | unchanged; 4 spares take logic |
-| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 38,482 routed (`euphonium-route-16`) | unchanged; 15 spares take logic |
+| cells, `euphonium` | 12,000 planned, corrected to 28,604 at trial synthesis | 28,604 synthesized (26,665 without buffers and ties, bar 36,000), 22,721 of them in the solver; 38,482 routed (`euphonium-route-16`) | unchanged; 20 spares take logic (`stepping-8`) |
 | cells, eight partitions and the top | 220,000 planned, corrected to about 507,000 routed | 464,100 synthesized, 508,522 routed (`caller-route-3`, `euphonium-route-16`) | unchanged |
 | die area | `caller` at most 26,100 um2, `euphonium` at most 258,800 um2 | 26,059.2 um2 (184.896 by 140.940 um), 257,559.1 um2 (780.624 by 329.940 um) (`caller-route-3`, `euphonium-route-16`) | unchanged |
-| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside (`caller-route-3`); flat over both levels clk 696.9 ps (missed; the partitions' registers alone reach 575.0 to 615.0 ps), aclk 656.4 ps at a lock-up latch (missed) (`euphonium-route-16`) | not run on the stepping |
-| clock skew | 100 ps over the hierarchy | 34.0 ps inside each partition; flat over both levels clk 153.7 ps (missed; the top's registers 543.2 to 696.9 ps), aclk 72.9 ps (`euphonium-route-16`) | not run on the stepping |
-| clock slew | 60 ps at TT | `caller` passes (`caller-route-3`); top passes (`euphonium-route-16`) | `caller` passes; top passes (`stepping-6`) |
-| static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-16`) | `caller` 0.30%; top 1.36% at worst (`stepping-6`) |
-| power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.9 mW in all, the eight partitions included (`euphonium-route-16`) | `caller` 51.8 mW; top 425.9 mW in all (`stepping-6`) |
-| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.10% of cell area, worst cell 15.1 um (`euphonium-route-16`) | 4 of each partition's spare cells take logic and 15 of the top's (`stepping-6`); the others stay on their ties |
-| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-6`); singular-fit flag 15 spare cells (AOI21x1 4, INVx1 3, NAND2x1 2, NOR2x1 3, OAI21x1 1 as an inverter, SDFHx1 2), equivalent, XOR empty (`stepping-6`, whose flag misses zero-weight components); the flag from every determinant needs 19 spare gates (`make eco`) and has no stepping layout yet |
+| clock insertion delay | 595 ps with 5% derate | `caller` 263 ps inside (`caller-route-3`); flat over both levels clk 696.9 ps (missed; the partitions' registers alone reach 575.0 to 615.0 ps), aclk 656.4 ps at a lock-up latch (missed) (`euphonium-route-16`); over both clocks 696.9 ps (missed) | flat over both levels and both clocks 697.1 ps (missed) (`stepping-8`) |
+| clock skew | 100 ps over the hierarchy | 34.0 ps inside each partition; flat over both levels clk 153.7 ps (missed; the top's registers 543.2 to 696.9 ps), aclk 72.9 ps (`euphonium-route-16`); over both clocks 153.7 ps (missed) | flat over both levels and both clocks 153.8 ps (missed) (`stepping-8`) |
+| clock slew | 60 ps at TT | `caller` passes (`caller-route-3`); top passes (`euphonium-route-16`) | `caller` passes (`stepping-6`); top passes (`stepping-8`) |
+| static IR drop | 1.5% per level | `caller` 0.30% (`caller-route-3`); top 1.22% on VDD, 1.36% on VSS with the partitions' power, supplies ideal at the top's M7 pins (`euphonium-route-16`) | `caller` 0.30% (`stepping-6`); top 1.22% on VDD, 1.36% on VSS (`stepping-8`) |
+| power | no limit | `caller` 51.8 mW (`caller-route-3`); top 425.9 mW in all, the eight partitions included (`euphonium-route-16`) | `caller` 51.8 mW (`stepping-6`); top 425.9 mW in all (`stepping-8`) |
+| spare cells, 20 um reach | 2% of each level | `caller` 2.95% of cell area, worst cell 14.1 um (`caller-route-3`); top 8.10% of cell area, worst cell 15.1 um (`euphonium-route-16`) | 4 of each partition's spare cells take logic (`stepping-6`) and 20 of the top's (`stepping-8`); the others stay on their ties |
+| metal-stepping changes | at most 30 spare gates each, equivalent to the patched RTL, XOR of base and stepping empty on every front-end and middle-of-line layer | none in the base | accumulation floor 4 spare NOR2 cells, equivalent, XOR empty (`stepping-6`); singular-fit flag from every determinant 20 spare cells (AOI21x1 3, INVx1 4, NAND2x1 5, NOR2x1 2, OAI21x1 3, two of them as inverters, SDFHx1 3), equivalent, XOR empty (`stepping-8`) |
 | accumulator clock-gate enables | at least 100 ps of setup slack for the stepping | 317.5 ps at SS on sign-off's parasitics (`caller-route-3`, `make enable-slack`) | 316.8 to 334.1 ps at SS on the stepping's sign-off parasitics (`stepping-6`, `make stepping-enable-slack`) |
 | channels between partitions | at most 12 um | 10.8 um (`euphonium-route-16`) | unchanged |
 | mutants and coverage | 85% of 30, 70% of 20; 90% lines and branches | pass at both levels in the call; release 1.0's run of the same RTL and benches gave `caller` 100%, 100%, top 30 of 30, 17 of 20, lines 99.8%, branches 98.9% | the stepping benches: `corner` and `status_clear` on the patched RTL and the final netlists |
-| DRC, LVS | no class beyond a stock block's | `caller` clean (`caller-route-3`); top passes sign-off's drc (its deck on 522 of the die's 2,607 windows), routing and lvs (`euphonium-route-16`) | `caller` passes drc and lvs; top passes drc (522 of 2,607 windows), routing and lvs; no cell added, removed, resized or moved at either level (`stepping-6`) |
+| DRC, LVS | no class beyond a stock block's | `caller` clean (`caller-route-3`); top passes sign-off's drc (its deck on 522 of the die's 2,607 windows), routing and lvs (`euphonium-route-16`) | `caller` passes drc and lvs (`stepping-6`); top passes drc (522 of 2,607 windows), routing and lvs (`stepping-8`); no cell added, removed, resized or moved at either level |
 
 ## Layout of the repository
 
