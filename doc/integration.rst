@@ -21,10 +21,13 @@ present in the table below. Every figure is taken at the slow corner with the 5%
 derate. The flat figures come from the project's clock tree check in the functional
 mode, with a ``BUFx4_ASAP7_75t_R`` driving each pin, which with the pin's wire brings
 the first loads to 47.6 ps (``clk``) and 68.3 ps (``s_axi_aclk``) after the pin in
-``euphonium-route-16``. The tree stage's figure is taken with the flow's constraints, which drive no clock pin.
-The stepping (``stepping-6``) keeps the base's clock tree, cells and places, as its
-sign-off's frozen check holds them to ``euphonium-route-16``, and the flat check has
-not run on it separately.
+``euphonium-route-16``. The tree stage's figure is taken with the flow's constraints,
+which drive no clock pin.
+The stepping (``stepping-8``) keeps the base's clock tree, cells and places, as its
+sign-off's frozen check holds them to ``euphonium-route-16``. The same check on it gives
+``clk`` 543.3 to 697.1 ps at the top's sinks and 575.3 to 615.4 ps at the partitions'
+(153.8 ps skew), ``s_axi_aclk`` 582.9 to 656.3 ps (73.4 ps skew), and the same first
+loads.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,8 @@ Changes
      - a solver register set by a solve that finds a non-positive determinant for any
        component, kept for zero weight or not, ``STATUS[3]`` with its clear, and bit 3
        of the register read data
-     - 3 NOR2x1, 2 NAND2x1, 4 AOI21x1, 4 inverters, 2 SDFHx1 (``stepping-3``: the
-       inverters INVx1; ``stepping-4``: 3 INVx1 and 1 OAI21x1)
+     - 3 AOI21x1, 5 NAND2x1, 2 NOR2x1, 1 OAI21x1, 6 inverters (4 INVx1 and 2
+       OAI21x1), 3 SDFHx1: 20 cells (``stepping-8``)
 
 The limit is 30 spare gates a change, flops included.
 
@@ -55,7 +55,9 @@ not positive (its sign set or its leading mantissa bit clear), and is cleared by
 every lane's determinant is ready several cycles before ``solved``. On the placement of
 ``euphonium-route-16``, ``log_pending`` lies 57 um from the subtractor's output flops
 and 86 um from ``zero_weight``, so the gates that read its D stand beside it and the
-flop outputs travel. A spare flop beside ``zero_weight`` holds ``singular``, whose D is
+flop outputs travel. The test of the difference (an inverter on the leading bit's QN
+and a NAND2 with the sign's QN) stands beside the subtractor's flops, whose QN nets
+also feed the lanes' multipliers, and its result travels to ``log_pending``. A spare flop beside ``zero_weight`` holds ``singular``, whose D is
 the AND of the reset, ``solved`` and ``determinant_seen``. The reset and ``solved`` are
 the two inputs of ``zero_weight``'s D gate that do not read ``kept_zero_weight``; the
 reset is the one whose source, behind its buffers, also feeds ``log_pending``'s D
@@ -85,13 +87,9 @@ On the placement of ``euphonium-route-13`` (which ``euphonium-route-14`` keeps),
 groups: taken in the change's order, the solver's gate took one of the only two AOI21x1
 within 20 um of ``status[2]``, and with that order mended, the third inverter found no
 free INVx1 within 20 um, so the stepping of the top stopped in ``make signoff`` on
-937630c. On that placement the change now takes an OAI21x1 for that inverter
-(``stepping-4``, on ``euphonium-route-14``: 15 spare gates, layer XOR empty). On
-``euphonium-route-16``, the same placement, the change takes the same 15 spare gates; the
-detailed router of the stepping stopped with DRT-1231 on a scan flop's pin of the solver in
-every attempt of ``stepping-5``, and routes in one attempt since the nets at risk lose
-their wires first (below; ``stepping-6``, in the call of ``make signoff`` on b73139f:
-SIGNOFF PASS at both levels, layer XOR empty).
+937630c. On ``euphonium-route-16``, which keeps that placement, the change takes two
+OAI21x1 as inverters, and routes in one attempt, as the nets at risk lose their wires
+first (below; ``stepping-8``: SIGNOFF PASS, layer XOR empty).
 
 The spare count is taken from the stepping layout against the base, as the spares
 whose inputs left their ties or whose outputs were connected. The same script fails
